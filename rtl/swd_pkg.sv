@@ -1,7 +1,7 @@
 // Sizes shared by the RTL and the testbench
 package swd_pkg;
 
-    localparam int WINDOW_DEPTH = 4;
+    localparam int WINDOW_DEPTH = 3;
 
     localparam int LABEL_WIDTH = 11;
 
