@@ -1,0 +1,161 @@
+========================
+Sicily-SWD design review
+========================
+
+The plan was reviewed by people who had no part in it, and each fault below
+was shown with a concrete failing case before the plan was fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * -
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A U-shaped cluster crosses the edge between tiles 1 and 2 with E(3, 5)
+       not grown. Column 3's label still reaches column 4, because E(2j+1, y)
+       is stored only in tile j and the eastward lane had no spare code, so
+       E(3, 5) is flipped without being grown. 4.4% of sampled windows
+       differed from the reference.
+     - serious
+     - Each eastward lane carries the sending node's E bit, and the receiver
+       masks the label with it.
+     - directed, workload
+   * - R2
+     - A defect pair across a tile edge, one step after arrival. In the first
+       GROW cycle the lane input registers still hold the last step's labels
+       (84), which no node owns, so each node becomes the other's child, PEEL
+       never finishes and the unit hangs.
+     - serious
+     - The first GROW cycle loads all lane input registers with the no-edge
+       code and clears all parents, and PEEL lane words carry a tag.
+     - directed, with the step-length watchdog in all runs
+   * - R3
+     - COMMIT on the GROW settled flag. A chain N(0, 3) to N(0, 7) needs five
+       PEEL cycles but settled rises at once. For about three cycles after
+       each command the registered flags still belong to the previous phase,
+       so GROW can end after one cycle.
+     - serious
+     - COMMIT takes the PEEL flags, which cannot fall once set. Each tile
+       drives a flag only in its phase, and the sequencer ignores the
+       flags for a fixed count after each command.
+     - directed, workload
+   * - R4
+     - After a core reset the window is empty and never fills, since a commit
+       needs a full window, so after 256 rounds cl_ready stays low for good.
+       At the end of a stream the last D rounds are not sent.
+     - serious
+     - A valid bit per slot, loads without a commit while a slot is free, and
+       a flush request that retires the remaining rounds.
+     - core_reset, flush
+   * - R5
+     - A core reset while idle. seq_en is 0, so the tiles see no clock edge
+       and keep their old window while the sequencer counts it empty. In
+       mid-traffic the gate closes on the edge at which the tile would take
+       its reset.
+     - serious
+     - seq_en resets to 1 and stays 1 for at least 4 cycles after the reset
+       ends.
+     - core_reset, also on the netlist
+   * - R6
+     - The east boundary is disabled during GROW after node (15, 3) has taken
+       label 0, so the cluster keeps the boundary label and PEEL flips a
+       disabled edge. The core's copy of the configuration is also unknown
+       after power-up.
+     - serious
+     - The core applies configuration only at GROW, from a full resend after
+       either reset, and cl_ready stays low until the first capture (see also
+       F2).
+     - ahb, fabric_reset
+   * - R7
+     - With test_clk stopped and test_rst_n low, synchronously reset TAP flops
+       keep a power-up 1 in the MBIST run bit, which starts March C- during
+       traffic. A deliberate MBIST start with 50 rounds pending corrupts
+       rounds or fails good macros.
+     - serious
+     - The TAP and MBIST control flops clear asynchronously on test_rst_n and
+       stay off the chains. MBIST runs only with cl_ready low and the
+       sequencer idle, and empties the buffer afterwards.
+     - test_reset, mbist, also on the netlist
+   * - R8
+     - An AHB counter read that starts in the two or three fabric cycles after
+       core_rst_n falls passes the reset check, waits for an acknowledge that
+       the reset blocks, and holds HREADYOUT low for the whole reset.
+     - serious
+     - A waiting access ends with ERROR as soon as the synchronised core reset
+       flag rises. The flag has a separate synchroniser.
+     - core_reset, ahb
+   * - R9
+     - At D = 4 a floor count (21 flops a node, the lane input flops and
+       eleven-bit compare-selects) gives 24,900 cells and 3,970 um2, against
+       21,000 cells and a 48 x 140 um outline holding 3,760 um2. A realistic
+       count is about 40,000.
+     - serious
+     - The first-cut tile is 56 x 180 um and the top about 558 x 349 um. The
+       first synthesis sets D within 3 to 6, and the planned size is corrected
+       if it is still off.
+     - first synthesis cell count, floorplan check
+   * - R10
+     - With only the tile root gates, about 2,700 top flops keep their clock,
+       1.9 mW against about 9.7 mW at full load. Idle is then 20% (the target
+       is 15%) and quarter load exactly 40%.
+     - serious
+     - Every top register group is clock gated on its load enable.
+     - power script on the idle, quarter and workload runs
+   * - R11
+     - If the write pointer advances on the handshake, beat 3 is written to
+       macros 6 and 7 on the edge at which a prefetch reads them.
+     - minor
+     - The write pointer advances on the last macro write.
+     - directed (prefetch in the cycle after a round's last beat)
+   * - R12
+     - After a core reset alone, the upstream block sends beats 2 and 3 of a
+       cut round. A beat counter stores them as beats 0 and 1, and all
+       later rounds are two beats off.
+     - minor
+     - Beats are dropped until cl_first, an early cl_first restarts the round
+       at the same address, and both are counted.
+     - core_reset
+   * - R13
+     - cl_ready falls only at the first clock edge of a reset, so a beat
+       offered on that edge is lost.
+     - minor
+     - Stated in the Sicily-SWD interface, section Resets.
+     - core_reset
+   * - R14
+     - MBIST done and fail cross in separate synchronisers, so a fail from the
+       last compare can be read as done with no fail.
+     - minor
+     - done rises at least 4 cycles after the last fail update.
+     - mbist, with a fault forced in the macro model
+   * - R15
+     - The write-data path was given as 250 um, but SRAM 7's far pins are
+       about 330 um from the centre register.
+     - minor
+     - Figure corrected. The path still closes with about 500 ps spare once
+       the SRAM clocks are taken early.
+     - placed slow-corner timing
+   * - F1
+     - A flush with rounds still in the buffer (rounds 0 to 3 in the window,
+       4 to 6 buffered) cut the stream in the wrong place.
+     - serious
+     - The core records the last complete round accepted when the flush
+       arrives, commits normally until that round is in the window, and then
+       drains.
+     - flush
+   * - F2
+     - With configuration loaded only after a COMMIT, a flush or a bus write
+       waited forever once input had stopped.
+     - serious
+     - The core captures configuration into a holding register, acknowledges
+       at once, applies it at the next GROW and raises cl_ready after the
+       first capture. Flush has a separate request and acknowledge crossing,
+       acted on while the sequencer waits.
+     - flush
+
+One risk stays open: the lane pins (1,472 a side at D = 4) share M4 and M6
+with the tile's straps, which the floorplan script and the first global route
+must show to work.

@@ -1,0 +1,825 @@
+====================
+Sicily-SWD interface
+====================
+
+Syndrome rounds arrive on the cl\_ link and corrections leave on the pf\_ link,
+both on core_clk at the south edge. An AHB-Lite slave on fabric_clk holds the
+configuration and the counters, and a test access port on test_clk runs the
+buffer's memory test. Inside the unit, the eight tiles talk to the top and to
+each other through the tile ports. The window rules behind these ports are in
+the Sicily-SWD specification.
+
+Top ports
+=========
+
+All core-domain outputs and AHB outputs are driven by flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 6 6 10 12 50
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Function
+   * - core_clk
+     - in
+     - 1
+     -
+     - south centre
+     - core clock, 1.176 ns
+   * - core_rst_n
+     - in
+     - 1
+     -
+     - south centre
+     - core reset, active low, asserted asynchronously
+   * - cl_valid
+     - in
+     - 1
+     - core_clk
+     - south centre
+     - a beat is offered
+   * - cl_first
+     - in
+     - 1
+     - core_clk
+     - south centre
+     - the beat is beat 0 of a round
+   * - cl_data
+     - in
+     - 256
+     - core_clk
+     - south centre
+     - beat data
+   * - cl_ready
+     - out
+     - 1
+     - core_clk
+     - south centre
+     - a beat can be taken, 0 in reset
+   * - pf_valid
+     - out
+     - 1
+     - core_clk
+     - south
+     - a correction beat is offered, 0 in reset
+   * - pf_first
+     - out
+     - 1
+     - core_clk
+     - south
+     - the beat is beat 0 of a round
+   * - pf_data
+     - out
+     - 128
+     - core_clk
+     - south
+     - correction beat, pf_data[16j+15:16j] under tile j
+   * - pf_ready
+     - in
+     - 1
+     - core_clk
+     - south
+     - the receiver takes the beat
+   * - fabric_clk
+     - in
+     - 1
+     -
+     - west
+     - bus clock, 2.0 ns, asynchronous to core_clk
+   * - fabric_rst_n
+     - in
+     - 1
+     -
+     - west
+     - bus reset, active low, asserted asynchronously
+   * - ahb_hsel
+     - in
+     - 1
+     - fabric_clk
+     - west
+     - slave select
+   * - ahb_haddr
+     - in
+     - 12
+     - fabric_clk
+     - west
+     - byte address
+   * - ahb_htrans
+     - in
+     - 2
+     - fabric_clk
+     - west
+     - transfer type
+   * - ahb_hwrite
+     - in
+     - 1
+     - fabric_clk
+     - west
+     - write
+   * - ahb_hsize
+     - in
+     - 3
+     - fabric_clk
+     - west
+     - transfer size, word only
+   * - ahb_hburst
+     - in
+     - 3
+     - fabric_clk
+     - west
+     - not used
+   * - ahb_hprot
+     - in
+     - 4
+     - fabric_clk
+     - west
+     - not used
+   * - ahb_hwdata
+     - in
+     - 32
+     - fabric_clk
+     - west
+     - write data
+   * - ahb_hready
+     - in
+     - 1
+     - fabric_clk
+     - west
+     - bus ready
+   * - ahb_hreadyout
+     - out
+     - 1
+     - fabric_clk
+     - west
+     - slave ready, 1 in reset
+   * - ahb_hrdata
+     - out
+     - 32
+     - fabric_clk
+     - west
+     - read data
+   * - ahb_hresp
+     - out
+     - 1
+     - fabric_clk
+     - west
+     - 1 for ERROR, 0 in reset
+   * - test_clk
+     - in
+     - 1
+     -
+     - west
+     - test clock, 10 ns, and the shift clock of every flop
+   * - test_rst_n
+     - in
+     - 1
+     -
+     - west
+     - test reset, active low, clears the test access port asynchronously
+   * - test_tms
+     - in
+     - 1
+     - test_clk
+     - west
+     - test mode select
+   * - test_tdi
+     - in
+     - 1
+     - test_clk
+     - west
+     - test data in
+   * - test_tdo
+     - out
+     - 1
+     - test_clk
+     - west
+     - test data out, changes on the falling edge
+   * - test_mode
+     - in
+     - 1
+     - static
+     - west
+     - 1 puts the root clock muxes on test_clk and opens the tile root gates
+   * - scan_en
+     - in
+     - 1
+     - static
+     - west
+     - scan shift enable, and test enable of all clock gates
+   * - scan_in
+     - in
+     - 6
+     - test_clk
+     - west
+     - scan chain inputs
+   * - scan_out
+     - out
+     - 6
+     - test_clk
+     - west
+     - scan chain outputs, tied low until the chains are stitched
+
+Cluster input
+=============
+
+A beat is taken at a rising core_clk edge at which cl_valid and cl_ready are
+both 1. cl_ready is a flop and does not wait for cl_valid. The sender holds a
+beat until it is taken, and the beats of a round may be separated by any
+number of idle cycles.
+
+A round is four beats, b = 0 to 3, with cl_first = 1 on beat 0. cl_data[127:0]
+carries tile 2b's 128 bits and cl_data[255:128] tile 2b+1's. Within a half,
+bit f x 32 + c x 16 + y holds field f of vertex (2j + c, y):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - f
+     - Field
+     - Bits of the half
+   * - 0
+     - defect
+     - 31:0
+   * - 1
+     - E(x, y) grown
+     - 63:32
+   * - 2
+     - N(x, y) grown
+     - 95:64
+   * - 3
+     - T(x, y) grown
+     - 127:96
+
+So field f of vertex (x, y) is in beat x div 4 at bit 128 x ((x div 2) mod 2)
++ 32 x f + 16 x (x mod 2) + y. For example, E(5, 9) belongs to tile 2, which
+is the low half of beat 1, with c = 1, so it is cl_data[57] of beat 1
+(32 + 16 + 9). Beat b is written into SRAMs 2b (low half) and 2b+1 (high half)
+at the write address, so SRAM j holds tile j's 128 bits of each round in this
+same layout.
+
+The beat index starts at 0 on cl_first and counts taken beats. A round is
+accepted when its beat 3 is written to the SRAMs, and only then does the write
+pointer advance and ROUNDS_IN count it. Framing errors are handled as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Input
+     - Outcome
+   * - beats before the first cl_first after a core reset, a completed round
+       or an MBIST run
+     - dropped, each counted in FRAMING_ERRORS
+   * - cl_first on beat 1, 2 or 3
+     - the round restarts at the same address and the earlier beats are
+       overwritten, counted once in FRAMING_ERRORS
+
+cl_ready is 1 only in a cycle in which the core is out of reset, a
+configuration has been captured since the reset, fewer than 256 rounds are
+pending, the SRAMs are not read, MBIST is not active, and an MBIST run did not
+end in the cycle before.
+
+Correction output
+=================
+
+A round of corrections is six 128-bit beats, b = 0 to 5, with pf_first = 1 on
+beat 0. Once pf_valid is 1 it stays 1, and pf_data and pf_first stay
+unchanged, until a rising edge at which pf_ready is 1. pf_data and pf_first
+have no meaning while pf_valid is 0. Rounds leave in the order they arrived,
+and the gap between rounds is free.
+
+pf_data[16j+15:16j] of beat b is tile j's corr_data[32 x (b div 2) + 16 x
+(b mod 2) +: 16], and bit y of each 16-bit field is row y:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Beat
+     - pf_data[16j+15:16j]
+   * - 0
+     - E flips of column 2j
+   * - 1
+     - E flips of column 2j+1
+   * - 2
+     - N flips of column 2j
+   * - 3
+     - N flips of column 2j+1
+   * - 4
+     - T flips of column 2j
+   * - 5
+     - T flips of column 2j+1
+
+So the flip of edge kind k (0 for E, 1 for N, 2 for T) at vertex (x, y) is in
+beat 2k + (x mod 2) at pf_data[16 x (x div 2) + y]. For example, the N flip of
+(12, 3) lies in tile 6 at c = 0, so it is pf_data[99] of beat 2. A T flip
+belongs to the edge that joins the round to the next older one. E(15, y) and
+N(x, 15) flips are boundary flips. ROUNDS_OUT counts a round when its beat 5 is
+taken.
+
+Registers
+=========
+
+The slave follows AHB-Lite on fabric_clk. All registers are 32-bit words at
+12-bit byte addresses, and only word transfers (ahb_hsize = 3'b010) are
+accepted. ahb_hburst and ahb_hprot are ignored. IDLE and BUSY transfers get an
+OKAY response with no effect.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 18 10 14 49
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Bits and effect
+   * - 0x000
+     - ID
+     - RO
+     - 0x5357_0001
+     - constant
+   * - 0x004
+     - CONFIG
+     - RW
+     - 0x0000_0003
+     - [0] east boundary enable, [1] north boundary enable, other bits read
+       0. A write that changes the value sends it to the core.
+   * - 0x008
+     - CONTROL
+     - WO, core
+     - reads 0
+     - [0] writing 1 requests a flush. Writing 0, or writing 1 while STATUS[1]
+       is set, has no effect.
+   * - 0x00C
+     - STATUS
+     - RO
+     - see below
+     - state flags
+   * - 0x010
+     - ROUNDS_IN
+     - RO, core
+     - 0
+     - rounds written to the buffer
+   * - 0x014
+     - ROUNDS_OUT
+     - RO, core
+     - 0
+     - rounds whose beat 5 was taken
+   * - 0x018
+     - STALL_CYCLES
+     - RO, core
+     - 0
+     - core cycles with cl_valid = 1 and cl_ready = 0
+   * - 0x01C
+     - FRAMING_ERRORS
+     - RO, core
+     - 0
+     - dropped beats plus restarted rounds
+   * - 0x020
+     - PARITY_FAULTS
+     - RO, core
+     - 0
+     - at each COMMIT, the number of tiles (0 to 8) reporting a fault
+   * - 0x024
+     - LONGEST_STEP
+     - RO, core
+     - 0
+     - most core cycles from the GROW to the COMMIT of one step
+   * - 0x028
+     - FULLEST_BUFFER
+     - RO, core
+     - 0
+     - most rounds pending in the buffer (0 to 256)
+
+Registers marked core are core-side. The counters live in the core domain,
+reset with the core only, are 32 bits wide and wrap, and a CONTROL write is
+passed to the core. CONFIG resets with the fabric side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - STATUS bit
+     - Name
+     - Set while
+   * - 0
+     - core ready
+     - a configuration has been captured since the core reset
+   * - 1
+     - flush busy
+     - a flush has been requested and not yet acknowledged
+   * - 2
+     - core in reset
+     - the synchronised core reset flag is set
+   * - 3
+     - configuration pending
+     - a configuration transfer has not yet been acknowledged
+   * - 4
+     - MBIST active
+     - MBIST holds the buffer
+
+Bits 0, 2 and 4 come from the core through two-flop synchronisers and lag it
+by two fabric_clk cycles. The other bits read 0.
+
+Writes to CONFIG and CONTROL and reads of ID, CONFIG, CONTROL and STATUS
+complete with no wait state. A read of a core-side register asks the core for
+a snapshot of all counters and holds ahb_hreadyout low until it arrives. Each
+such read takes a new snapshot, so two reads can come from different cycles.
+
+A write to CONFIG does not wait. The fabric side sends the whole configuration
+to the core when it changes, and again after a reset of either side, as soon
+as the previous transfer has been acknowledged. A value written while a
+transfer is in flight is sent next, so the core always ends with the last
+value written.
+
+ERROR is the usual two-cycle response (ahb_hreadyout low with ahb_hresp high,
+then both high). It is given for:
+
+* an address not in the table (this includes 0x02C and above, and addresses
+  that are not word aligned),
+* a write to a read-only register,
+* ahb_hsize other than word,
+* an access to a core-side register (a counter read or a CONTROL write) while
+  STATUS[2] is set,
+* a counter read that is waiting for its snapshot when the core reset flag
+  rises.
+
+A write that ends with ERROR has no effect.
+
+Test access port
+================
+
+The test access port follows the IEEE 1149.1 state machine on test_clk. Its
+flops clear asynchronously on test_rst_n and are not on the scan chains. The
+instruction register is 4 bits, captures 4'b0101, and holds IDCODE after reset.
+Data shifts in on test_tdi and out on test_tdo bit 0 first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 10 60
+
+   * - Code
+     - Instruction
+     - Length
+     - Data register
+   * - 4'b0001
+     - IDCODE
+     - 32
+     - captures 32'h1000_5D01
+   * - 4'b1000
+     - MBIST_CTRL
+     - 1
+     - run. Capture-DR loads the current run bit, and Update-DR sets run to
+       the shifted bit.
+   * - 4'b1001
+     - MBIST_STATUS
+     - 9
+     - captures {fail[7:0], done}, and Update-DR has no effect
+   * - 4'b1111
+     - BYPASS
+     - 1
+     - captures 0
+   * - others
+     - BYPASS
+     - 1
+     - captures 0
+
+Outside Shift-IR and Shift-DR the value of test_tdo is free, but it is
+known after a test reset.
+
+MBIST
+-----
+
+MBIST runs March C- on all eight macros in parallel, 256 words of 128 bits,
+once with an all-0 background and once with all-1. Each pass is the sequence
+below, so 10 x 256 operations a macro:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - Element
+     - Address order
+     - Operations
+   * - 1
+     - any
+     - write background
+   * - 2
+     - up
+     - read background, write inverse
+   * - 3
+     - up
+     - read inverse, write background
+   * - 4
+     - down
+     - read background, write inverse
+   * - 5
+     - down
+     - read inverse, write background
+   * - 6
+     - any
+     - read background
+
+A test is run through the test access port as follows.
+
+1. Shift 1 into MBIST_CTRL. The run bit is synchronised into core_clk.
+2. MBIST becomes active. cl_ready falls and STATUS[4] is set. The arrival
+   takes no more beats, and the sequencer finishes its current step and
+   starts no new step or prefetch. The packer keeps sending.
+3. When the sequencer is idle, MBIST takes the SRAMs and runs both passes.
+   fail[j] is set by any mismatch in macro j.
+4. The buffer is emptied (the pending rounds and a partial round are
+   dropped). The rounds in the window and a staged round are kept, and the
+   arrival waits for a new cl_first.
+5. done rises at least 4 core_clk cycles after the last change of fail.
+   MBIST stops being active once the buffer is emptied, and the order of that
+   and done is free. cl_ready can rise again from the second cycle after.
+6. Read MBIST_STATUS until done is 1. A 1 in fail[j] marks macro j as faulty.
+7. Shift 0 into MBIST_CTRL. done and fail clear. A new test needs run to rise
+   again.
+
+If run falls before done, the test is aborted and the buffer is emptied too.
+
+Tile ports
+==========
+
+swd_tile has the parameter WINDOW_DEPTH (D). It has L = 16 x D lanes on each
+side, and lane l = y x D + slot carries node (c, y, slot) of the tile's edge
+column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 6 8 66
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - clk
+     - in
+     - 1
+     - core clock from the top's tree
+   * - rst_n
+     - in
+     - 1
+     - synchronous reset, active low, from the top's reset synchroniser,
+       registered in the tile before use
+   * - seq_en
+     - in
+     - 1
+     - enable of the tile's root clock gate, with no logic between port and
+       gate
+   * - seq_cmd
+     - in
+     - 3
+     - command, registered in the tile
+   * - seq_settled
+     - out
+     - 1
+     - GROW settled flag of the current phase
+   * - seq_peeled
+     - out
+     - 1
+     - PEEL done flag of the current phase
+   * - seq_fault
+     - out
+     - 1
+     - closed odd cluster rooted in the oldest slot, valid with seq_peeled
+   * - round_data
+     - in
+     - 128
+     - SRAM j's read word
+   * - round_load
+     - in
+     - 1
+     - load enable of the staging register, used directly
+   * - corr_data
+     - out
+     - 96
+     - correction register, loaded at COMMIT
+   * - cfg_tile_id
+     - in
+     - 3
+     - tied to j at the top. It gives x = 2j + c for the IDs, and in tile 7
+       it also marks column 15, whose E bits are ignored while
+       cfg_boundary_east is 0.
+   * - cfg_boundary_east
+     - in
+     - 1
+     - east boundary enabled, driven with CONFIG[0] for tile 7 and 0 for the
+       others
+   * - cfg_boundary_north
+     - in
+     - 1
+     - north boundary enabled, driven with CONFIG[1]
+   * - east_out
+     - out
+     - 12 x L
+     - lane l: {E bit, label register} of node (1, y, slot)
+   * - east_in
+     - in
+     - 11 x L
+     - lane l: label register of tile j+1's node (0, y, slot)
+   * - west_out
+     - out
+     - 11 x L
+     - lane l: label register of node (0, y, slot)
+   * - west_in
+     - in
+     - 12 x L
+     - lane l: {E bit, label register} of tile j-1's node (1, y, slot)
+   * - scan_en
+     - in
+     - 1
+     - scan enable, and test enable of all clock gates
+   * - test_mode
+     - in
+     - 1
+     - holds the root clock gate open (its test enable is scan_en OR
+       test_mode)
+   * - scan_in
+     - in
+     - 4
+     - scan chain inputs
+   * - scan_out
+     - out
+     - 4
+     - scan chain outputs, tied low until the chains are stitched
+
+All outputs are driven by flops, and all inputs are registered before logic,
+except seq_en, round_load and the scan and test inputs. The cfg\_ inputs are
+registered too. The cfg_boundary inputs carry the active configuration, which
+changes only when the sequencer issues GROW.
+
+A lane word sits at [12l + 11 : 12l] on east_out and west_in, with the E bit on
+top, and at [11l + 10 : 11l] on east_in and west_out. At D = 4, node (1, 5,
+slot 2) uses lane 22, so its label leaves on east_out[274:264] and its E bit on
+east_out[275]. The label register holds a label in GROW and a peel word in
+PEEL. Tile j's east_out drives tile j+1's west_in and tile j+1's west_out
+drives tile j's east_in. Tile 0's west_in is tied to {1'b0, 11'h7FF} on all
+lanes and tile 7's east_in to 11'h7FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - seq_cmd
+     - Command
+     - Effect
+   * - 0
+     - NOP
+     - none
+   * - 1
+     - LOAD
+     - staging register into the next slot
+   * - 2
+     - GROW
+     - start a step by building the forest
+   * - 3
+     - PEEL
+     - peel the forest
+   * - 4
+     - COMMIT
+     - corrections of the oldest slot into corr_data, slot freed
+   * - 5 to 7
+     - NOP
+     - none
+
+A tile drives seq_settled only in GROW and seq_peeled and seq_fault only in
+PEEL, and the sequencer ignores all three for a fixed number of cycles after
+each command (see the sequencer).
+
+At the top, scan chain k (0 to 3) runs from scan_in[k] through chain k of
+tiles 0 to 7 in order to scan_out[k]. scan_out[5:4] are tied low until the
+top's own chains are stitched.
+
+Resets
+======
+
+Each reset port is asserted asynchronously. The core and fabric resets are
+released through a two-flop synchroniser, so the domain leaves reset on the
+second rising edge of its clock after the port rises, and its logic acts on
+that release as a synchronous reset at the next edge. The test access port
+leaves reset as soon as test_rst_n rises. A reset of one domain leaves the
+other two running.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 30 30
+
+   * - Reset
+     - Cleared
+     - Seen during the reset
+     - After the reset ends
+   * - core
+     - window (all slots invalid), staging, buffer pointers, packer, counters,
+       configuration holding register, flush state, MBIST done and fail
+     - cl_ready and pf_valid fall at the first core_clk edge of the reset. A
+       beat offered at that edge is lost, and a round being sent is cut short.
+       STATUS[2] is set. Core-side accesses get ERROR, and CONFIG, STATUS and
+       ID are served. seq_en is 1.
+     - seq_en stays 1 for at least 4 cycles. The fabric side sends the
+       configuration again, and cl_ready rises once the core has captured it
+       (STATUS[0]). A beat offered earlier waits. Core-side accesses get
+       ERROR until STATUS[2] reads 0. If MBIST run is still set, the test
+       starts again from the beginning.
+   * - fabric
+     - AHB slave, CONFIG (to 0x3), the fabric side of all crossings
+     - ahb_hreadyout is 1 and ahb_hresp OKAY. Transfers are ignored. Traffic
+       continues with the configuration the core holds, and the counters keep
+       counting.
+     - The slave takes its first address phase at the third rising fabric_clk
+       edge after fabric_rst_n rises. CONFIG = 0x3 is then sent to the core
+       (STATUS[3] until acknowledged) and applied at the next GROW.
+   * - test
+     - test access port (Test-Logic-Reset, IDCODE) and MBIST run, both at
+       once
+     - A running MBIST test is aborted and the buffer is emptied, with the
+       window kept. Otherwise traffic is not affected.
+     - The first test_clk rising edge is taken by the test access port
+       normally, provided test_rst_n rose at least a recovery time before it.
+
+The bus master must be held in reset until the slave has left it, which a
+master released by the same reset through a two-flop synchroniser does.
+A transfer started earlier would complete with OKAY and no effect.
+
+A flush pending when the core reset starts is either carried out on the empty
+window or dropped, and either is allowed. In both cases no round is sent for
+it and STATUS[1] clears after the reset. A flush pending when the fabric reset
+starts is carried out if the core had seen it and lost otherwise. STATUS[1]
+reads 0 after a fabric reset, and a new CONTROL write starts a flush once the
+earlier handshake has finished.
+
+Requests that meet
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - a beat write and a prefetch read in the same cycle
+     - The read uses all eight SRAMs and goes first. The beat stays in the beat
+       register one more cycle and is written in the next, and cl_ready is 0
+       in the read cycle. The read cannot see the round being written, because
+       the write pointer advances only once beat 3 is written.
+   * - a configuration write during a step
+     - The core captures it at once and acknowledges. The step in progress
+       finishes with the old setting, and the next GROW uses the new one.
+       Any GROW issued after STATUS[3] reads 0 uses the new value. A GROW
+       during the transfer may use either, and the order is free.
+   * - a flush with rounds still in the buffer
+     - The core records the rounds accepted when the request arrives and keeps
+       committing normally until all of them are in the window. It then drains
+       the window and acknowledges. With rounds 0 to 3 in the window and 4 to
+       6 in the buffer, rounds 0 to 6 are sent in order as if the stream had
+       continued, and the window is then empty.
+   * - a flush or a configuration write while input has stopped (window full,
+       nothing staged, buffer empty)
+     - The configuration is acknowledged at once and applied at the next GROW.
+       The flush is acted on while the sequencer waits, drains the D rounds
+       (each is sent) and then acknowledges.
+   * - a flush against arriving rounds
+     - Rounds accepted after the request reaches the core wait in the buffer
+       and are processed normally after the drain. A round whose beat 3 is
+       written while the request crosses may fall on either side, and the
+       order is free.
+   * - an AHB access during a core reset or in the first cycles after it
+     - A counter read or a CONTROL write gets ERROR while STATUS[2] is set,
+       which lasts into the first fabric_clk cycles after core_rst_n rises. A
+       counter read already waiting when the flag rises also ends with ERROR.
+       ID, CONFIG and STATUS are served normally, and a CONFIG write is sent
+       once the core is out of reset.
+   * - MBIST against pending traffic
+     - MBIST waits until the sequencer is idle, with cl_ready held low. It
+       then runs and empties the buffer. Rounds in the window and a staged
+       round are kept and sent. Rounds in the buffer are lost and counted
+       nowhere.
+   * - MBIST during a flush
+     - The flush stops with the sequencer and resumes after the test, then
+       completes with the rounds left in the window. The rounds emptied from
+       the buffer are not sent.
+   * - cl_first on beat 1, 2 or 3
+     - The round restarts at the same address, and FRAMING_ERRORS counts one.
+   * - beats before the first cl_first
+     - Dropped, and FRAMING_ERRORS counts each.
+   * - a closed odd cluster in the oldest round
+     - PARITY_FAULTS counts each tile holding such a root at the COMMIT. The
+       corrections are sent as peeled.
+   * - a beat offered at the first core_clk edge of a core reset
+     - cl_ready was 1 before that edge, so the sender sees the beat taken, but
+       the beat is lost.
+   * - pf_ready held low
+     - pf_valid and the beat stay. When both round buffers are full the
+       COMMIT waits, the buffer fills and cl_ready falls. Nothing is lost.
+   * - a counter event during a snapshot
+     - It is counted in this snapshot or the next, and the order is free.
+   * - two CONFIG writes in quick succession
+     - The core ends with the second value. It may skip the first.
