@@ -1,0 +1,48 @@
+# Abstract and timing views of the placed tile, for the top
+
+set platform $::env(PLATFORM_DIR)
+set build $::env(BUILD)
+set flow_dir [file normalize [file dirname [info script]]]
+set_thread_count $::env(THREADS)
+source $flow_dir/settings.tcl
+
+# One corner a session: with several loaded, every view would get the slow
+# corner's clock to output and hide hold misses at the top.
+set corner slow
+if {[info exists ::env(CORNER)]} {
+    set corner $::env(CORNER)
+}
+set kit_corner [dict get {slow SS typical TT fast FF} $corner]
+foreach vt {L R} {
+    foreach {family release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib} {
+        read_liberty $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}VT_${kit_corner}_nldm_$release
+    }
+}
+
+read_db $build/3_place.odb
+
+# Timing view
+# The view writer would add the clock port's driver to every arc, so the view
+# is made from constraints without port drivers.
+read_sdc constraints/swd_tile/abstract.sdc
+source $platform/setRC.tcl
+estimate_parasitics -placement
+write_timing_model -library_name swd_tile_$corner -cell_name swd_tile $build/swd_tile_$corner.lib
+
+# Abstract
+# It is the same at every corner and is written with the slow view. The tile
+# routes every layer up to its top layer over the whole outline, most of which
+# a placed database does not show yet, so each layer is blocked in full. Pins
+# stay reachable from outside, since all of them touch the edge.
+if {$corner eq "slow"} {
+    set block [ord::get_db_block]
+    set tech [[ord::get_db] getTech]
+    set outline [$block getDieArea]
+    set top_level [[$tech findLayer $top_routing_layer] getRoutingLevel]
+    foreach layer [$tech getLayers] {
+        if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] <= $top_level} {
+            odb::dbObstruction_create $block $layer [$outline xMin] [$outline yMin] [$outline xMax] [$outline yMax]
+        }
+    }
+    write_abstract_lef -bloat_occupied_layers $build/swd_tile.lef
+}

@@ -1,0 +1,48 @@
+# Top layout settings, by stage of the flow
+
+# Floorplan
+set site_name asap7sc7p5t
+set aspect_ratio 1.6
+set edge_margin 20.0
+set north_margin 10.0
+set tile_channel 10.0
+set max_tile_channel 12.0
+set sequencer_channel 12.0
+set min_south_band 40.0
+set macro_halo 2.0
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set max_cell_density 0.40
+set output_box_width 10.0
+set output_box_height 8.0
+
+# Macro origins go on a common multiple of the track pitches (M1, M3, M5 and
+# M7 across, M4 and M6 up), so the tiles' and SRAMs' pins sit on the top's
+# tracks.
+set macro_step_x 0.576
+set macro_step_y 0.192
+
+# Pins
+set south_pin_layer M5
+set south_pin_step 0.192
+set west_pin_layer M4
+set west_pin_step 0.384
+set west_pin_start 4.0
+set pin_length 0.4
+
+# Power grid
+set m7_strap_width 0.544
+set m7_strap_pitch 10.8
+set upper_strap_width 1.6
+set upper_strap_pitch 12.5
+set bump_pitch 50.0
+set bump_size 16.0
+set source_step 2.0
+
+# Routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Placement
+set place_density 0.55
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7*}
