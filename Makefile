@@ -1,0 +1,144 @@
+# Sicily-SWD: synthesis, layout stages, equivalence and sign-off runs for the tile and the unit
+
+TILE_BUILD ?= build/swd_tile
+TOP_BUILD ?= build/swd_top
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+WINDOW_DEPTH ?= $(shell sed -n 's/.*int WINDOW_DEPTH = \([0-9]*\).*/\1/p' rtl/swd_pkg.sv)
+
+# RTL lists as the sign-off configurations give them
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+TILE_RTL ?= $(call design_files,designs/swd_tile.json)
+TOP_RTL ?= $(call design_files,design.json)
+
+.DEFAULT_GOAL := ci
+comma := ,
+
+include tools/tools.mk
+-include tools/pnr_tile.mk
+-include tools/pnr_top.mk
+
+.PHONY: ci ci-flow bench synth-tile synth-top equiv-tile prove-synth-tile early-tile early-top FORCE
+FORCE:
+
+# $(call stamp,FILE,INPUTS,SETTINGS) rewrites FILE only when the inputs' contents or
+# the settings change, so that a stage reruns on new content and not on new dates.
+define stamp
+	@mkdir -p $(dir $(1))
+	@{ echo '$(3)'; md5sum $(2); } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+# $(call run,COMMAND,LOG,OUTPUT) runs a step with its log, and on failure shows the
+# log's end and removes the output so that the step runs again.
+define run
+	@mkdir -p $(dir $(2))
+	@echo "$(2)"
+	@$(1) > $(2) 2>&1 || { tail -20 $(2); rm -f $(3); exit 1; }
+endef
+
+# $(call inline_sdc,MODE_FILE,OUTPUT) writes a mode's constraints as one file, with the
+# project's own sourced files copied in.
+define inline_sdc
+	@awk '/^source constraints\// { while ((getline line < $$2) > 0) print line; close($$2); next } { print }' $(1) > $(2)
+endef
+
+# Tile synthesis
+TILE_SYNTH_INPUTS = $(TILE_RTL) tools/synth_tile.tcl tools/synth_common.tcl $(wildcard constraints/swd_tile/*.sdc)
+
+$(TILE_BUILD)/.synth.inputs: FORCE
+	$(call stamp,$@,$(TILE_SYNTH_INPUTS),WINDOW_DEPTH=$(WINDOW_DEPTH))
+
+$(TILE_BUILD)/synth.v: $(TILE_BUILD)/.synth.inputs
+	$(call run,$(SYNTH_TILE) $(TILE_RTL),$(TILE_BUILD)/logs/synth.log,$@)
+	$(call inline_sdc,constraints/swd_tile/func.sdc,$(TILE_BUILD)/synth.sdc)
+
+synth-tile: $(TILE_BUILD)/synth.v
+
+# Top synthesis, with the tile's slow view once its layout has written one
+TILE_VIEW = $(wildcard $(TILE_BUILD)/swd_tile_slow.lib)
+TOP_SYNTH_INPUTS = $(TOP_RTL) tools/synth_top.tcl tools/synth_common.tcl $(wildcard constraints/swd_top/*.sdc) $(TILE_VIEW)
+
+$(TOP_BUILD)/.synth.inputs: FORCE
+	$(call stamp,$@,$(TOP_SYNTH_INPUTS),WINDOW_DEPTH=$(WINDOW_DEPTH))
+
+$(TOP_BUILD)/synth.v: $(TOP_BUILD)/.synth.inputs
+	$(call run,$(SYNTH_TOP) $(TOP_RTL),$(TOP_BUILD)/logs/synth.log,$@)
+	$(call inline_sdc,constraints/swd_top/func.sdc,$(TOP_BUILD)/synth.sdc)
+
+synth-top: $(TOP_BUILD)/synth.v
+
+# Equivalence of the tile: the placed netlist with its scan chains, and the
+# synthesised one on its own
+TILE_PROOF_INPUTS = $(TILE_BUILD)/3_place.v $(TILE_BUILD)/synth.v $(TILE_RTL) $(PROVE_TILE_INPUTS)
+
+$(TILE_BUILD)/.proof.inputs: $(TILE_BUILD)/3_place.v FORCE
+	$(call stamp,$@,$(TILE_PROOF_INPUTS),WINDOW_DEPTH=$(WINDOW_DEPTH))
+
+$(TILE_BUILD)/proof.pass: $(TILE_BUILD)/.proof.inputs
+	@rm -f $@
+	$(call run,$(PROVE_TILE) --scan $(TILE_BUILD)/3_place.v $(TILE_BUILD)/proof $(TILE_BUILD)/synth_stages $(TILE_RTL),$(TILE_BUILD)/logs/proof.log,$@)
+	@touch $@
+
+equiv-tile: $(TILE_BUILD)/proof.pass
+
+TILE_SYNTH_PROOF_INPUTS = $(TILE_BUILD)/synth.v $(TILE_RTL) $(PROVE_TILE_INPUTS)
+
+$(TILE_BUILD)/.synth_proof.inputs: $(TILE_BUILD)/synth.v FORCE
+	$(call stamp,$@,$(TILE_SYNTH_PROOF_INPUTS),WINDOW_DEPTH=$(WINDOW_DEPTH))
+
+$(TILE_BUILD)/synth_proof.pass: $(TILE_BUILD)/.synth_proof.inputs
+	@rm -f $@
+	$(call run,$(PROVE_TILE) $(TILE_BUILD)/synth.v $(TILE_BUILD)/synth_proof $(TILE_BUILD)/synth_stages $(TILE_RTL),$(TILE_BUILD)/logs/synth_proof.log,$@)
+	@touch $@
+
+prove-synth-tile: $(TILE_BUILD)/synth_proof.pass
+
+# Early sign-off: the tile on its placed layout, the top on its synthesised netlist
+TILE_EARLY_INPUTS = $(TILE_BUILD)/3_place.def $(wildcard constraints/swd_tile/*.sdc) $(wildcard signoff/swd_tile*.toml) designs/swd_tile.json
+
+$(TILE_BUILD)/.early.inputs: $(TILE_BUILD)/3_place.def FORCE
+	$(call stamp,$@,$(TILE_EARLY_INPUTS),)
+
+$(TILE_BUILD)/early.pass: $(TILE_BUILD)/.early.inputs
+	@rm -f $@
+	$(call run,$(SIGNOFF) run signoff/swd_tile.toml --early $(TILE_BUILD)/3_place.def,$(TILE_BUILD)/logs/early.log,$@)
+	@tail -1 $(TILE_BUILD)/logs/early.log
+	@touch $@
+
+early-tile: $(TILE_BUILD)/early.pass
+
+TOP_EARLY_INPUTS = $(TOP_BUILD)/synth.v $(wildcard constraints/swd_top/*.sdc) $(wildcard signoff/swd_top*.toml) design.json \
+	$(wildcard $(TILE_BUILD)/swd_tile.lef $(TILE_BUILD)/swd_tile_*.lib)
+
+$(TOP_BUILD)/.early.inputs: $(TOP_BUILD)/synth.v FORCE
+	$(call stamp,$@,$(TOP_EARLY_INPUTS),)
+
+$(TOP_BUILD)/early.pass: $(TOP_BUILD)/.early.inputs
+	@rm -f $@
+	$(call run,$(SIGNOFF) run signoff/swd_top.toml --early $(TOP_BUILD)/synth.v,$(TOP_BUILD)/logs/early.log,$@)
+	@tail -1 $(TOP_BUILD)/logs/early.log
+	@touch $@
+
+early-top: $(TOP_BUILD)/early.pass
+
+# Layout stages come from the layout's own make includes
+ifeq ($(wildcard tools/pnr_tile.mk),)
+floorplan-tile scan-tile place-tile check-floorplan-tile:
+	@echo "tools/pnr_tile.mk is missing, so the tile has no layout stages" >&2; exit 1
+endif
+
+ifeq ($(wildcard tools/pnr_top.mk),)
+floorplan-top place-top:
+	@echo "tools/pnr_top.mk is missing, so the top has no layout stages" >&2; exit 1
+endif
+
+# Testbench, RTL checks and the locked limits at both levels
+bench:
+	$(call run,$(SIGNOFF) run signoff/swd_tile.toml --only lock$(comma)design$(comma)bench,build/signoff_logs/bench_tile.log,)
+	@tail -1 build/signoff_logs/bench_tile.log
+	$(call run,$(SIGNOFF) run signoff/swd_top.toml --only lock$(comma)design$(comma)bench,build/signoff_logs/bench_top.log,)
+	@tail -1 build/signoff_logs/bench_top.log
+
+ci-flow: synth-tile place-tile check-floorplan-tile equiv-tile early-tile synth-top early-top
+
+ci: bench ci-flow
