@@ -6,6 +6,21 @@ module clock_mux (
     output logic clk_out
 );
 
-    assign clk_out = select_test ? test_clk : functional_clk;
+    logic select_functional;
+
+    // Kit cells, so that synthesis adds no consensus term and a constant select
+    // leaves exactly one clock through the mux
+    INVx2_ASAP7_75t_R u_select_inverter (
+        .A (select_test),
+        .Y (select_functional)
+    );
+
+    AO22x2_ASAP7_75t_R u_select (
+        .A1 (functional_clk),
+        .A2 (select_functional),
+        .B1 (test_clk),
+        .B2 (select_test),
+        .Y  (clk_out)
+    );
 
 endmodule
