@@ -17,7 +17,7 @@ include tools/tools.mk
 -include tools/pnr_tile.mk
 -include tools/pnr_top.mk
 
-.PHONY: ci ci-flow bench synth-tile synth-top equiv-tile prove-synth-tile early-tile early-top FORCE
+.PHONY: ci ci-flow bench mutants synth-tile synth-top equiv-tile prove-synth-tile early-tile early-top FORCE
 FORCE:
 
 # $(call stamp,FILE,INPUTS,SETTINGS) rewrites FILE only when the inputs' contents or
@@ -101,7 +101,7 @@ $(TILE_BUILD)/.early.inputs: $(TILE_BUILD)/3_place.def FORCE
 
 $(TILE_BUILD)/early.pass: $(TILE_BUILD)/.early.inputs
 	@rm -f $@
-	$(call run,$(SIGNOFF) run signoff/swd_tile.toml --early $(TILE_BUILD)/3_place.def,$(TILE_BUILD)/logs/early.log,$@)
+	$(call run,$(SIGNOFF) run signoff/swd_tile.toml --early $(TILE_BUILD)/3_place.def --out $(TILE_BUILD)/early,$(TILE_BUILD)/logs/early.log,$@)
 	@tail -1 $(TILE_BUILD)/logs/early.log
 	@touch $@
 
@@ -115,7 +115,7 @@ $(TOP_BUILD)/.early.inputs: $(TOP_BUILD)/synth.v FORCE
 
 $(TOP_BUILD)/early.pass: $(TOP_BUILD)/.early.inputs
 	@rm -f $@
-	$(call run,$(SIGNOFF) run signoff/swd_top.toml --early $(TOP_BUILD)/synth.v,$(TOP_BUILD)/logs/early.log,$@)
+	$(call run,$(SIGNOFF) run signoff/swd_top.toml --early $(TOP_BUILD)/synth.v --out $(TOP_BUILD)/early,$(TOP_BUILD)/logs/early.log,$@)
 	@tail -1 $(TOP_BUILD)/logs/early.log
 	@touch $@
 
@@ -132,13 +132,34 @@ floorplan-top place-top:
 	@echo "tools/pnr_top.mk is missing, so the top has no layout stages" >&2; exit 1
 endif
 
-# Testbench, RTL checks and the locked limits at both levels
+# Testbench, RTL checks and the locked limits at both levels. Each sign-off run
+# gets its own output folder, since a run empties its folder first.
+SIGNOFF_JOBS ?= 8
+
 bench:
-	$(call run,$(SIGNOFF) run signoff/swd_tile.toml --only lock$(comma)design$(comma)bench,build/signoff_logs/bench_tile.log,)
-	@tail -1 build/signoff_logs/bench_tile.log
-	$(call run,$(SIGNOFF) run signoff/swd_top.toml --only lock$(comma)design$(comma)bench,build/signoff_logs/bench_top.log,)
-	@tail -1 build/signoff_logs/bench_top.log
+	$(call run,$(SIGNOFF) run signoff/swd_tile.toml --only lock$(comma)design$(comma)bench -j $(SIGNOFF_JOBS) --out build/ci/bench_tile,build/ci/logs/bench_tile.log,)
+	@tail -1 build/ci/logs/bench_tile.log
+	$(call run,$(SIGNOFF) run signoff/swd_top.toml --only lock$(comma)design$(comma)bench -j $(SIGNOFF_JOBS) --out build/ci/bench_top,build/ci/logs/bench_top.log,)
+	@tail -1 build/ci/logs/bench_top.log
+
+# Mutants: the unit's draw covers every module, the tile's its own units
+mutants:
+	$(call run,$(SIGNOFF) run signoff/swd_top.toml --only mutants -j $(SIGNOFF_JOBS) --out build/ci/mutants_top,build/ci/logs/mutants_top.log,)
+	@tail -1 build/ci/logs/mutants_top.log
+	$(call run,$(SIGNOFF) run signoff/swd_tile.toml --only mutants -j $(SIGNOFF_JOBS) --out build/ci/mutants_tile,build/ci/logs/mutants_tile.log,)
+	@tail -1 build/ci/logs/mutants_tile.log
 
 ci-flow: synth-tile place-tile check-floorplan-tile equiv-tile early-tile synth-top early-top
 
-ci: bench ci-flow
+# Every step runs even when an earlier one fails; the last line counts them.
+CI_STEPS = bench mutants synth-tile place-tile check-floorplan-tile equiv-tile early-tile synth-top early-top
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

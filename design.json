@@ -69,12 +69,12 @@
     "plusargs": [
       "+test=workload",
       "+test=quarter",
-      "+test=idle",
+      "+test=idle +sram_idle_from_ns=5000 +sram_idle_to_ns=15000",
       "+test=backpressure",
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=test_reset",
-      "+test=mbist",
+      "+test=mbist +sram_stuck_macro=5 +sram_stuck_bit=77 +sram_stuck_value=1 +sram_stuck_from_ns=20000",
       "+test=ahb",
       "+test=faults",
       "+test=flush",
@@ -85,7 +85,8 @@
   "spec": "doc/specification.rst",
   "model": "tb/swd_ref_pkg.sv",
   "macros": [
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "swd_tile"
   ],
   "platform": "asap7",
   "flow": {
