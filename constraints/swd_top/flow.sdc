@@ -16,5 +16,6 @@ source /opt/signoff/sdc.tcl
 
 source constraints/swd_top/link.sdc
 source constraints/swd_top/ahb.sdc
+set free_scan_enable 1
 source constraints/swd_top/test.sdc
 source constraints/swd_top/crossings.sdc

@@ -9,11 +9,18 @@ set_input_delay {*}$outside_test -min 0 [get_ports {test_tms test_tdi}]
 set_output_delay {*}$outside_test -max 2000 [get_ports test_tdo]
 set_output_delay {*}$outside_test -min 0 [get_ports test_tdo]
 
-# scan_en and test_mode are static in both modes. This delay serves placement and
-# repair, where scan_en is left free.
-set outside_core [at_mean_arrival $core_domain]
-set_input_delay {*}$outside_core -max 200 [get_ports {scan_en test_mode}]
-set_input_delay {*}$outside_core -min 0 [get_ports {scan_en test_mode}]
+# scan_en and test_mode are static in both modes, where case analysis holds them.
+# Placement and repair leave scan_en free so that shift paths get hold repair. It
+# reaches flops of all three clocks and changes only between patterns, so there it
+# is bounded rather than timed against one clock.
+if {[info exists free_scan_enable]} {
+    set_max_delay 5000 -ignore_clock_latency -from [get_ports {scan_en test_mode}]
+    set_false_path -hold -from [get_ports {scan_en test_mode}] ;# changes only with the clocks stopped
+} else {
+    set outside_core [at_mean_arrival $core_domain]
+    set_input_delay {*}$outside_core -max 200 [get_ports {scan_en test_mode}]
+    set_input_delay {*}$outside_core -min 0 [get_ports {scan_en test_mode}]
+}
 
 # Scan chains
 #
