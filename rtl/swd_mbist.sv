@@ -1,9 +1,9 @@
 // March C- memory test of the eight round-buffer macros, run in parallel at
-// core_clk. A run level from the test controller raises active, which stops
-// traffic, and the test starts once the datapath grants the macros. Each read
-// is compared two cycles after it is issued, and done follows the last fail
-// update by four cycles so that the test clock never sees done before its fail
-// flags.
+// core_clk, once on an all-0 background and once on all-1. A run level from
+// the test controller raises active, which stops traffic, and the test starts
+// once the datapath grants the macros. Each read is compared two cycles after
+// it is issued, and done follows the last fail update by four cycles so that
+// the test clock never sees done before its fail flags.
 module swd_mbist (
     input  logic          clk,
     input  logic          rst_n,
@@ -53,9 +53,11 @@ module swd_mbist (
         .gated_clk   (march_clk)
     );
 
-    // March elements: 0 {w0}, 1 up(r0,w1), 2 up(r1,w0), 3 down(r0,w1), 4 down(r1,w0), 5 {r0}
+    // March elements: 0 {w0}, 1 up(r0,w1), 2 up(r1,w0), 3 down(r0,w1), 4 down(r1,w0), 5 {r0}.
+    // The second pass runs them again with every data value inverted.
     logic [2:0] element;
     logic [7:0] address;
+    logic       background;
     logic       second_op;
     logic       op_write;
     logic       op_one;
@@ -65,11 +67,11 @@ module swd_mbist (
     logic       next_descending;
 
     assign op_write = (element == 3'd0) | ((element != LAST_ELEMENT) & second_op);
-    assign op_one = op_write ? element[0] : !element[0];
+    assign op_one = (op_write ? element[0] : !element[0]) ^ background;
     assign descending = (element == 3'd3) | (element == 3'd4);
     assign next_descending = (element == 3'd2) | (element == 3'd3);
     assign element_end = (op_write | (element == LAST_ELEMENT)) & (address == (descending ? 8'd0 : 8'd255));
-    assign march_end = element_end & (element == LAST_ELEMENT);
+    assign march_end = element_end & (element == LAST_ELEMENT) & background;
 
     // Finish and abort timing
     logic [2:0] finish_count;
@@ -84,6 +86,7 @@ module swd_mbist (
             finish_count <= 3'd0;
             element <= 3'd0;
             address <= 8'd0;
+            background <= 1'b0;
             second_op <= 1'b0;
         end else begin
             case (state)
@@ -104,6 +107,7 @@ module swd_mbist (
                         state <= MARCH;
                         element <= 3'd0;
                         address <= 8'd0;
+                        background <= 1'b0;
                         second_op <= 1'b0;
                     end
                 end
@@ -113,6 +117,11 @@ module swd_mbist (
                         state <= FINISH;
                         aborted <= !run;
                         finish_count <= 3'd0;
+                    end else if (element_end && (element == LAST_ELEMENT)) begin
+                        element <= 3'd0;
+                        address <= 8'd0;
+                        background <= 1'b1;
+                        second_op <= 1'b0;
                     end else if (element_end) begin
                         element <= element + 3'd1;
                         address <= next_descending ? 8'd255 : 8'd0;
@@ -203,12 +212,16 @@ module swd_mbist (
         end
     end
 
-    // Fail flags are cleared only when the next test starts, so they stay
-    // readable after run falls.
+    // Fail flags clear with done when run falls, and at the end of an
+    // aborted test.
+    logic fail_clear;
+
+    assign fail_clear = ((state == HOLD) & !run) | ((state == FINISH) & aborted & (finish_count == 3'd5));
+
     always_ff @(posedge march_clk) begin
         if (!rst_n) begin
             fail <= 8'd0;
-        end else if ((state == WAIT_GRANT) && run && grant) begin
+        end else if (fail_clear) begin
             fail <= 8'd0;
         end else if (check_valid) begin
             fail <= fail | mismatch;

@@ -88,99 +88,99 @@ module swd_regs_core (
         end
     end
 
+    // Parity faults
+    // A COMMIT reports up to eight faults at once. They go into a pending
+    // count that feeds PARITY_FAULTS one a cycle, so every counter below only
+    // ever adds one. COMMITs are more than eight cycles apart, which empties
+    // the pending count before the next one arrives.
+    logic [3:0] faults_pending;
+    logic       faults_clk;
+
+    clock_gate u_faults_gate (
+        .clk         (clk),
+        .enable      ((count_faults != 4'd0) | (faults_pending != 4'd0) | !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (faults_clk)
+    );
+
+    always_ff @(posedge faults_clk) begin
+        if (!rst_n) begin
+            faults_pending <= 4'd0;
+        end else begin
+            faults_pending <= faults_pending + count_faults - {3'd0, faults_pending != 4'd0};
+        end
+    end
+
+    faults_drained: assert property (@(posedge clk) disable iff (!rst_n)
+        (count_faults != 4'd0) |-> (faults_pending == 4'd0));
+
     // Event counters
-    logic [31:0] rounds_in;
-    logic [31:0] rounds_out;
-    logic [31:0] stall_cycles;
-    logic [31:0] framing_errors;
-    logic [31:0] parity_faults;
-    logic [15:0] longest_step;
-    logic [8:0]  fullest_buffer;
+    // Each counter is four 8-bit segments that load on the same edge, so a
+    // snapshot never sees a carry half done. A segment steps with the event
+    // when every segment below it is full. The full flags are registers of
+    // their own, which keeps synthesis from merging the segments back into
+    // one long carry chain.
+    localparam int COUNTERS = 5;
+    localparam int ROUNDS_IN = 0;
+    localparam int ROUNDS_OUT = 1;
+    localparam int STALL_CYCLES = 2;
+    localparam int FRAMING_ERRORS = 3;
+    localparam int PARITY_FAULTS = 4;
 
-    logic rounds_in_clk;
-    logic rounds_out_clk;
-    logic stall_clk;
-    logic framing_clk;
-    logic parity_clk;
-    logic longest_clk;
-    logic fullest_clk;
+    logic [COUNTERS-1:0]       count_event;
+    logic [COUNTERS-1:0][31:0] count_value;
 
-    clock_gate u_rounds_in_gate (
-        .clk         (clk),
-        .enable      (count_round_in | !rst_n),
-        .test_enable (scan_en),
-        .gated_clk   (rounds_in_clk)
-    );
+    assign count_event[ROUNDS_IN] = count_round_in;
+    assign count_event[ROUNDS_OUT] = count_round_out;
+    assign count_event[STALL_CYCLES] = count_stall;
+    assign count_event[FRAMING_ERRORS] = count_framing;
+    assign count_event[PARITY_FAULTS] = faults_pending != 4'd0;
 
-    always_ff @(posedge rounds_in_clk) begin
-        if (!rst_n) begin
-            rounds_in <= '0;
-        end else begin
-            rounds_in <= rounds_in + 32'd1;
+    for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
+        logic [3:0][7:0] segment;
+        logic [2:0]      full;
+        logic [3:0]      step;
+        logic            counter_clk;
+
+        assign step[0] = count_event[i];
+        assign step[1] = count_event[i] & full[0];
+        assign step[2] = count_event[i] & full[0] & full[1];
+        assign step[3] = count_event[i] & full[0] & full[1] & full[2];
+
+        clock_gate u_gate (
+            .clk         (clk),
+            .enable      (count_event[i] | !rst_n),
+            .test_enable (scan_en),
+            .gated_clk   (counter_clk)
+        );
+
+        always_ff @(posedge counter_clk) begin
+            if (!rst_n) begin
+                segment <= '0;
+                full <= '0;
+            end else begin
+                for (int k = 0; k < 4; k++) begin
+                    if (step[k]) begin
+                        segment[k] <= segment[k] + 8'd1;
+                    end
+                end
+                for (int k = 0; k < 3; k++) begin
+                    if (step[k]) begin
+                        full[k] <= segment[k] == 8'hFE;
+                    end
+                end
+            end
         end
-    end
 
-    clock_gate u_rounds_out_gate (
-        .clk         (clk),
-        .enable      (count_round_out | !rst_n),
-        .test_enable (scan_en),
-        .gated_clk   (rounds_out_clk)
-    );
-
-    always_ff @(posedge rounds_out_clk) begin
-        if (!rst_n) begin
-            rounds_out <= '0;
-        end else begin
-            rounds_out <= rounds_out + 32'd1;
-        end
-    end
-
-    clock_gate u_stall_gate (
-        .clk         (clk),
-        .enable      (count_stall | !rst_n),
-        .test_enable (scan_en),
-        .gated_clk   (stall_clk)
-    );
-
-    always_ff @(posedge stall_clk) begin
-        if (!rst_n) begin
-            stall_cycles <= '0;
-        end else begin
-            stall_cycles <= stall_cycles + 32'd1;
-        end
-    end
-
-    clock_gate u_framing_gate (
-        .clk         (clk),
-        .enable      (count_framing | !rst_n),
-        .test_enable (scan_en),
-        .gated_clk   (framing_clk)
-    );
-
-    always_ff @(posedge framing_clk) begin
-        if (!rst_n) begin
-            framing_errors <= '0;
-        end else begin
-            framing_errors <= framing_errors + 32'd1;
-        end
-    end
-
-    clock_gate u_parity_gate (
-        .clk         (clk),
-        .enable      ((count_faults != 4'd0) | !rst_n),
-        .test_enable (scan_en),
-        .gated_clk   (parity_clk)
-    );
-
-    always_ff @(posedge parity_clk) begin
-        if (!rst_n) begin
-            parity_faults <= '0;
-        end else begin
-            parity_faults <= parity_faults + {28'd0, count_faults};
-        end
+        assign count_value[i] = segment;
     end
 
     // Running maxima
+    logic [15:0] longest_step;
+    logic [8:0]  fullest_buffer;
+    logic        longest_clk;
+    logic        fullest_clk;
+
     clock_gate u_longest_gate (
         .clk         (clk),
         .enable      ((step_end & (step_cycles > longest_step)) | !rst_n),
@@ -240,11 +240,11 @@ module swd_regs_core (
     );
 
     always_ff @(posedge snapshot_clk) begin
-        snapshot_rounds_in <= rounds_in;
-        snapshot_rounds_out <= rounds_out;
-        snapshot_stall_cycles <= stall_cycles;
-        snapshot_framing_errors <= framing_errors;
-        snapshot_parity_faults <= parity_faults;
+        snapshot_rounds_in <= count_value[ROUNDS_IN];
+        snapshot_rounds_out <= count_value[ROUNDS_OUT];
+        snapshot_stall_cycles <= count_value[STALL_CYCLES];
+        snapshot_framing_errors <= count_value[FRAMING_ERRORS];
+        snapshot_parity_faults <= count_value[PARITY_FAULTS];
         snapshot_longest_step <= longest_step;
         snapshot_fullest_buffer <= fullest_buffer;
     end

@@ -312,4 +312,27 @@ module swd_sequencer #(
         end
     end
 
+    // Step checks
+    // A phase may end only on all eight flags of that phase, taken in a cycle
+    // with no command in it or in the three before it (the blanking window).
+    // The window is written out rather than taken from FLAG_BLANK, so that a
+    // shorter blanking count fails here too.
+    commit_on_peeled: assert property (@(posedge clk) disable iff (!rst_n)
+        (seq_cmd == swd_tile_pkg::CMD_COMMIT) |->
+            $past(&seq_peeled) &&
+            ($past(phase) == PHASE_PEEL) &&
+            ($past(seq_cmd, 1) == swd_tile_pkg::CMD_NOP) &&
+            ($past(seq_cmd, 2) == swd_tile_pkg::CMD_NOP) &&
+            ($past(seq_cmd, 3) == swd_tile_pkg::CMD_NOP) &&
+            ($past(seq_cmd, 4) == swd_tile_pkg::CMD_NOP));
+
+    grow_ends_on_settled: assert property (@(posedge clk) disable iff (!rst_n)
+        (seq_cmd == swd_tile_pkg::CMD_PEEL) |->
+            $past(&seq_settled) &&
+            ($past(phase) == PHASE_GROW) &&
+            ($past(seq_cmd, 1) == swd_tile_pkg::CMD_NOP) &&
+            ($past(seq_cmd, 2) == swd_tile_pkg::CMD_NOP) &&
+            ($past(seq_cmd, 3) == swd_tile_pkg::CMD_NOP) &&
+            ($past(seq_cmd, 4) == swd_tile_pkg::CMD_NOP));
+
 endmodule
