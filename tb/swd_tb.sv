@@ -878,6 +878,8 @@ module swd_tb;
                 break;
             end
         end
+        // the address phase must span a rising edge, also when called in the high half
+        @(posedge fabric_clk);
         @(negedge fabric_clk);
         ahb_idle();
         ahb_hwdata = write_data;
