@@ -3,11 +3,12 @@ Sicily-SWD design review
 ========================
 
 The plan was reviewed by people who had no part in it, and each fault below
-was shown with a concrete failing case before the plan was fixed.
+was shown with a concrete failing case before the plan was fixed. The last
+column names the check that now covers the fix.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 38 8 31 18
+   :widths: 5 36 8 30 21
 
    * -
      - Failing case
@@ -23,7 +24,7 @@ was shown with a concrete failing case before the plan was fixed.
      - serious
      - Each eastward lane carries the sending node's E bit, and the receiver
        masks the label with it.
-     - directed, workload
+     - directed (u_cluster), workload
    * - R2
      - A defect pair across a tile edge, one step after arrival. In the first
        GROW cycle the lane input registers still hold the last step's labels
@@ -32,7 +33,7 @@ was shown with a concrete failing case before the plan was fixed.
      - serious
      - The first GROW cycle loads all lane input registers with the no-edge
        code and clears all parents, and PEEL lane words carry a tag.
-     - directed, with the step-length watchdog in all runs
+     - directed (cross_pair), with the step watchdog in every run
    * - R3
      - COMMIT on the GROW settled flag. A chain N(0, 3) to N(0, 7) needs five
        PEEL cycles but settled rises at once. For about three cycles after
@@ -41,8 +42,8 @@ was shown with a concrete failing case before the plan was fixed.
      - serious
      - COMMIT takes the PEEL flags, which cannot fall once set. Each tile
        drives a flag only in its phase, and the sequencer ignores the
-       flags for a fixed count after each command.
-     - directed, workload
+       flags in the command cycle and the three cycles after it.
+     - the two sequencer assertions in every run, directed (long_chain)
    * - R4
      - After a core reset the window is empty and never fills, since a commit
        needs a full window, so after 256 rounds cl_ready stays low for good.
@@ -57,9 +58,9 @@ was shown with a concrete failing case before the plan was fixed.
        mid-traffic the gate closes on the edge at which the tile would take
        its reset.
      - serious
-     - seq_en resets to 1 and stays 1 for at least 4 cycles after the reset
-       ends.
-     - core_reset, also on the netlist
+     - seq_en resets to 1 and stays 1 for 5 cycles after the reset is
+       released.
+     - core_reset. The netlist from random starting states: not run yet.
    * - R6
      - The east boundary is disabled during GROW after node (15, 3) has taken
        label 0, so the cluster keeps the boundary label and PEEL flips a
@@ -69,17 +70,19 @@ was shown with a concrete failing case before the plan was fixed.
      - The core applies configuration only at GROW, from a full resend after
        either reset, and cl_ready stays low until the first capture (see also
        F2).
-     - ahb, fabric_reset
+     - ahb, fabric_reset, flush
    * - R7
      - With test_clk stopped and test_rst_n low, synchronously reset TAP flops
        keep a power-up 1 in the MBIST run bit, which starts March C- during
        traffic. A deliberate MBIST start with 50 rounds pending corrupts
        rounds or fails good macros.
      - serious
-     - The TAP and MBIST control flops clear asynchronously on test_rst_n and
-       stay off the chains. MBIST runs only with cl_ready low and the
-       sequencer idle, and empties the buffer afterwards.
-     - test_reset, mbist, also on the netlist
+     - The TAP, which holds the MBIST run bit, clears asynchronously on
+       test_rst_n with no synchroniser and stays off the chains. MBIST runs
+       only with cl_ready low and the sequencer idle, and empties the buffer
+       afterwards.
+     - test_reset, mbist. The netlist from random starting states: not run
+       yet.
    * - R8
      - An AHB counter read that starts in the two or three fabric cycles after
        core_rst_n falls passes the reset check, waits for an acknowledge that
@@ -94,23 +97,24 @@ was shown with a concrete failing case before the plan was fixed.
        21,000 cells and a 48 x 140 um outline holding 3,760 um2. A realistic
        count is about 40,000.
      - serious
-     - The first-cut tile is 56 x 180 um and the top about 558 x 349 um. The
-       first synthesis sets D within 3 to 6, and the planned size is corrected
-       if it is still off.
-     - first synthesis cell count, floorplan check
+     - First synthesis set D = 3. The tile is sized from its synthesised
+       area, and the planned size is corrected to the measured one (Sicily-SWD
+       specification, section Sizes and margins).
+     - run record "First synthesis", floorplan check
    * - R10
      - With only the tile root gates, about 2,700 top flops keep their clock,
        1.9 mW against about 9.7 mW at full load. Idle is then 20% (the target
        is 15%) and quarter load exactly 40%.
      - serious
      - Every top register group is clock gated on its load enable.
-     - power script on the idle, quarter and workload runs
+     - power script on the idle, quarter and workload runs: not run yet
    * - R11
      - If the write pointer advances on the handshake, beat 3 is written to
        macros 6 and 7 on the edge at which a prefetch reads them.
      - minor
      - The write pointer advances on the last macro write.
-     - directed (prefetch in the cycle after a round's last beat)
+     - directed (cases back to back), workload. No check counts the
+       collision itself.
    * - R12
      - After a core reset alone, the upstream block sends beats 2 and 3 of a
        cut round. A beat counter stores them as beats 0 and 1, and all
@@ -118,7 +122,7 @@ was shown with a concrete failing case before the plan was fixed.
      - minor
      - Beats are dropped until cl_first, an early cl_first restarts the round
        at the same address, and both are counted.
-     - core_reset
+     - core_reset, faults
    * - R13
      - cl_ready falls only at the first clock edge of a reset, so a beat
        offered on that edge is lost.
@@ -129,15 +133,15 @@ was shown with a concrete failing case before the plan was fixed.
      - MBIST done and fail cross in separate synchronisers, so a fail from the
        last compare can be read as done with no fail.
      - minor
-     - done rises at least 4 cycles after the last fail update.
-     - mbist, with a fault forced in the macro model
+     - done rises 4 cycles after the last compare.
+     - mbist, with a stuck bit forced late in the second pass
    * - R15
      - The write-data path was given as 250 um, but SRAM 7's far pins are
        about 330 um from the centre register.
      - minor
-     - Figure corrected. The path still closes with about 500 ps spare once
-       the SRAM clocks are taken early.
-     - placed slow-corner timing
+     - Figure corrected. The SRAM clocks are taken early for hold, and the
+       path is estimated to close with about 500 ps spare.
+     - placed slow-corner timing of the top (beat register to the SRAMs)
    * - F1
      - A flush with rounds still in the buffer (rounds 0 to 3 in the window,
        4 to 6 buffered) cut the stream in the wrong place.
@@ -156,6 +160,18 @@ was shown with a concrete failing case before the plan was fixed.
        acted on while the sequencer waits.
      - flush
 
-One risk stays open: the lane pins (1,472 a side at D = 4) share M4 and M6
-with the tile's straps, which the floorplan script and the first global route
-must show to work.
+Every row's check now exists. The bench has twelve runs (workload, quarter,
+idle, backpressure, core_reset, fabric_reset, test_reset, mbist, ahb, faults,
+flush and directed), and all of them pass. The workload run measures 64 cycles
+a round and the quarter-load run 256. The two sequencer assertions that cover
+R3 are part of the RTL, so they are checked in every run.
+
+Some checks wait for a later run and have not been run yet:
+
+* the power script on the idle, quarter and workload runs (R10),
+* the IR analysis of the unit,
+* simulation of the netlist from random starting states (R5 and R7).
+
+One risk stays open. At D = 3 each tile edge carries 1,104 lane pins, which
+share M4 and M6 with the tile's straps. The floorplan check finds every lane
+pin opposite its neighbour's, but no routed tile has a run record yet.

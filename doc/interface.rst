@@ -155,7 +155,7 @@ All core-domain outputs and AHB outputs are driven by flops.
      - 1
      - fabric_clk
      - west
-     - slave ready, 1 in reset
+     - slave ready, 0 in reset
    * - ahb_hrdata
      - out
      - 32
@@ -281,8 +281,10 @@ pointer advance and ROUNDS_IN count it. Framing errors are handled as follows.
 
 cl_ready is 1 only in a cycle in which the core is out of reset, a
 configuration has been captured since the reset, fewer than 256 rounds are
-pending, the SRAMs are not read, MBIST is not active, and an MBIST run did not
-end in the cycle before.
+pending, the SRAMs are not read, MBIST is not active, and MBIST did not stop
+being active in the cycle before. A beat 3 that is still in the beat register
+counts as pending. The SRAMs are read for the prefetch in a single cycle, and
+cl_ready is low in exactly that cycle.
 
 Correction output
 =================
@@ -327,8 +329,9 @@ Registers
 
 The slave follows AHB-Lite on fabric_clk. All registers are 32-bit words at
 12-bit byte addresses, and only word transfers (ahb_hsize = 3'b010) are
-accepted. ahb_hburst and ahb_hprot are ignored. IDLE and BUSY transfers get an
-OKAY response with no effect.
+accepted. A transfer is taken when ahb_hsel, ahb_hready and ahb_htrans[1] are
+all 1, and SEQ is handled like NONSEQ. IDLE and BUSY get a zero-wait OKAY with
+no effect, and ahb_hburst and ahb_hprot are not used.
 
 .. list-table::
    :header-rows: 1
@@ -354,8 +357,9 @@ OKAY response with no effect.
      - CONTROL
      - WO, core
      - reads 0
-     - [0] writing 1 requests a flush. Writing 0, or writing 1 while STATUS[1]
-       is set, has no effect.
+     - [0] writing 1 requests a flush. Writing 0 has no effect. Writing 1
+       while STATUS[1] is set asks for one more flush, which starts once the
+       current handshake has finished.
    * - 0x00C
      - STATUS
      - RO
@@ -390,16 +394,24 @@ OKAY response with no effect.
      - LONGEST_STEP
      - RO, core
      - 0
-     - most core cycles from the GROW to the COMMIT of one step
+     - [15:0] most core cycles from the GROW cycle to the COMMIT cycle of one
+       step, saturating at 0xFFFF
    * - 0x028
      - FULLEST_BUFFER
      - RO, core
      - 0
-     - most rounds pending in the buffer (0 to 256)
+     - [8:0] most rounds pending in the buffer (0 to 256)
 
-Registers marked core are core-side. The counters live in the core domain,
-reset with the core only, are 32 bits wide and wrap, and a CONTROL write is
-passed to the core. CONFIG resets with the fabric side.
+Registers marked core are core-side. The seven counters live in the core
+domain and reset with the core only, and a CONTROL write is passed to the core.
+CONFIG resets with the fabric side. ROUNDS_IN to PARITY_FAULTS are 32 bits
+wide and wrap. Each is built from four 8-bit segments loaded on one edge, so a
+snapshot never holds half a carry. LONGEST_STEP and FULLEST_BUFFER read
+zero-extended, and each takes a new value only when it is strictly larger.
+
+A COMMIT can report up to eight faults at once, and PARITY_FAULTS takes them
+one a cycle. A snapshot may therefore lag it by up to 8 cycles, and it is
+exact once the links are quiet.
 
 .. list-table::
    :header-rows: 1
@@ -428,9 +440,10 @@ Bits 0, 2 and 4 come from the core through two-flop synchronisers and lag it
 by two fabric_clk cycles. The other bits read 0.
 
 Writes to CONFIG and CONTROL and reads of ID, CONFIG, CONTROL and STATUS
-complete with no wait state. A read of a core-side register asks the core for
-a snapshot of all counters and holds ahb_hreadyout low until it arrives. Each
-such read takes a new snapshot, so two reads can come from different cycles.
+complete with no wait state. A read of a counter asks the core for a fresh
+snapshot of all seven and holds ahb_hreadyout low until it arrives, which
+takes 4 to 6 fabric_clk cycles. Two reads therefore come from different
+snapshots.
 
 A write to CONFIG does not wait. The fabric side sends the whole configuration
 to the core when it changes, and again after a reset of either side, as soon
@@ -441,14 +454,12 @@ value written.
 ERROR is the usual two-cycle response (ahb_hreadyout low with ahb_hresp high,
 then both high). It is given for:
 
-* an address not in the table (this includes 0x02C and above, and addresses
-  that are not word aligned),
-* a write to a read-only register,
+* an address outside 0x000 to 0x028, or with ahb_haddr[1:0] other than 0,
 * ahb_hsize other than word,
-* an access to a core-side register (a counter read or a CONTROL write) while
-  STATUS[2] is set,
-* a counter read that is waiting for its snapshot when the core reset flag
-  rises.
+* a write to ID, STATUS or a counter,
+* a counter read or a CONTROL write while the synchronised core reset flag
+  (STATUS[2]) is set,
+* a counter read that is waiting for its snapshot when that flag rises.
 
 A write that ends with ERROR has no effect.
 
@@ -458,7 +469,9 @@ Test access port
 The test access port follows the IEEE 1149.1 state machine on test_clk. Its
 flops clear asynchronously on test_rst_n and are not on the scan chains. The
 instruction register is 4 bits, captures 4'b0101, and holds IDCODE after reset.
-Data shifts in on test_tdi and out on test_tdo bit 0 first.
+Data shifts in on test_tdi and out on test_tdo bit 0 first. The instruction
+and MBIST_CTRL are updated at the rising test_clk edge in Update-IR and
+Update-DR.
 
 .. list-table::
    :header-rows: 1
@@ -476,7 +489,7 @@ Data shifts in on test_tdi and out on test_tdo bit 0 first.
      - MBIST_CTRL
      - 1
      - run. Capture-DR loads the current run bit, and Update-DR sets run to
-       the shifted bit.
+       the shifted bit. Run also clears in Test-Logic-Reset.
    * - 4'b1001
      - MBIST_STATUS
      - 9
@@ -490,15 +503,15 @@ Data shifts in on test_tdi and out on test_tdo bit 0 first.
      - 1
      - captures 0
 
-Outside Shift-IR and Shift-DR the value of test_tdo is free, but it is
-known after a test reset.
+test_tdo is 0 outside Shift-IR and Shift-DR and changes on the falling edge
+of test_clk.
 
 MBIST
 -----
 
 MBIST runs March C- on all eight macros in parallel, 256 words of 128 bits,
 once with an all-0 background and once with all-1. Each pass is the sequence
-below, so 10 x 256 operations a macro:
+below, so a macro sees 2 x 10 x 256 = 5,120 operations:
 
 .. list-table::
    :header-rows: 1
@@ -529,22 +542,26 @@ below, so 10 x 256 operations a macro:
 A test is run through the test access port as follows.
 
 1. Shift 1 into MBIST_CTRL. The run bit is synchronised into core_clk.
-2. MBIST becomes active. cl_ready falls and STATUS[4] is set. The arrival
-   takes no more beats, and the sequencer finishes its current step and
-   starts no new step or prefetch. The packer keeps sending.
-3. When the sequencer is idle, MBIST takes the SRAMs and runs both passes.
-   fail[j] is set by any mismatch in macro j.
+2. MBIST becomes active at the third core_clk edge after run rises. cl_ready
+   falls and STATUS[4] is set. The arrival takes no more beats, and the
+   sequencer finishes its current step and starts no new step or prefetch.
+   The packer keeps sending.
+3. When the sequencer and the arrival are idle, MBIST is granted the SRAMs,
+   issues its first operation one cycle later and runs both passes. fail[j] is
+   set by any mismatch in macro j.
 4. The buffer is emptied (the pending rounds and a partial round are
    dropped). The rounds in the window and a staged round are kept, and the
    arrival waits for a new cl_first.
-5. done rises at least 4 core_clk cycles after the last change of fail.
-   MBIST stops being active once the buffer is emptied, and the order of that
-   and done is free. cl_ready can rise again from the second cycle after.
+5. done rises 4 core_clk cycles after the last compare. MBIST stays active,
+   and cl_ready low, until run falls.
 6. Read MBIST_STATUS until done is 1. A 1 in fail[j] marks macro j as faulty.
-7. Shift 0 into MBIST_CTRL. done and fail clear. A new test needs run to rise
-   again.
+7. Shift 0 into MBIST_CTRL. MBIST sees run fall at the third core_clk edge,
+   done and fail clear and MBIST stops being active. cl_ready can rise again
+   from the second cycle after. A new test needs run to rise again.
 
-If run falls before done, the test is aborted and the buffer is emptied too.
+If run falls before done, the test is aborted, the buffer is emptied too, and
+done and fail clear. If it falls before the grant, nothing has touched the
+SRAMs and the buffer is kept.
 
 Tile ports
 ==========
@@ -582,7 +599,8 @@ column.
    * - seq_settled
      - out
      - 1
-     - GROW settled flag of the current phase
+     - GROW settled flag of the current phase, with one more register stage
+       than the other flags
    * - seq_peeled
      - out
      - 1
@@ -658,9 +676,9 @@ registered too. The cfg_boundary inputs carry the active configuration, which
 changes only when the sequencer issues GROW.
 
 A lane word sits at [12l + 11 : 12l] on east_out and west_in, with the E bit on
-top, and at [11l + 10 : 11l] on east_in and west_out. At D = 4, node (1, 5,
-slot 2) uses lane 22, so its label leaves on east_out[274:264] and its E bit on
-east_out[275]. The label register holds a label in GROW and a peel word in
+top, and at [11l + 10 : 11l] on east_in and west_out. At D = 3, node (1, 5,
+slot 2) uses lane 17, so its label leaves on east_out[214:204] and its E bit on
+east_out[215]. The label register holds a label in GROW and a peel word in
 PEEL. Tile j's east_out drives tile j+1's west_in and tile j+1's west_out
 drives tile j's east_in. Tile 0's west_in is tied to {1'b0, 11'h7FF} on all
 lanes and tile 7's east_in to 11'h7FF.
@@ -692,8 +710,9 @@ lanes and tile 7's east_in to 11'h7FF.
      - none
 
 A tile drives seq_settled only in GROW and seq_peeled and seq_fault only in
-PEEL, and the sequencer ignores all three for a fixed number of cycles after
-each command (see the sequencer).
+PEEL. The sequencer ignores all three for the first cycles after each command.
+The latencies are given in the Sicily-SWD specification, section Step
+sequence, and the port budgets in its section Timing budgets.
 
 At the top, scan chain k (0 to 3) runs from scan_in[k] through chain k of
 tiles 0 to 7 in order to scan_out[k]. scan_out[5:4] are tied low until the
@@ -719,42 +738,52 @@ other two running.
      - After the reset ends
    * - core
      - window (all slots invalid), staging, buffer pointers, packer, counters,
-       configuration holding register, flush state, MBIST done and fail
+       configuration holding register (to 2'b11 with cfg_valid low), flush
+       state, MBIST done and fail
      - cl_ready and pf_valid fall at the first core_clk edge of the reset. A
        beat offered at that edge is lost, and a round being sent is cut short.
-       STATUS[2] is set. Core-side accesses get ERROR, and CONFIG, STATUS and
-       ID are served. seq_en is 1.
-     - seq_en stays 1 for at least 4 cycles. The fabric side sends the
-       configuration again, and cl_ready rises once the core has captured it
-       (STATUS[0]). A beat offered earlier waits. Core-side accesses get
-       ERROR until STATUS[2] reads 0. If MBIST run is still set, the test
-       starts again from the beginning.
+       STATUS[2] is set 2 fabric_clk edges after the synchronised core reset
+       falls, and STATUS[0] reads 0. Core-side accesses get ERROR. ID, CONFIG
+       and STATUS are served, and CONFIG writes are kept. seq_en is 1.
+     - seq_en stays 1 for 5 cycles. The fabric side sends the current
+       configuration again, cfg_valid rises and cl_ready follows (STATUS[0]).
+       A beat offered earlier waits. Core-side accesses get ERROR until
+       STATUS[2] reads 0. In the testbench the first counter read to get OKAY
+       completed 9 fabric_clk cycles after core_rst_n rose. If MBIST run is
+       still set, the test starts again from the beginning.
    * - fabric
-     - AHB slave, CONFIG (to 0x3), the fabric side of all crossings
-     - ahb_hreadyout is 1 and ahb_hresp OKAY. Transfers are ignored. Traffic
-       continues with the configuration the core holds, and the counters keep
+     - AHB slave, CONFIG (to 0x3), ahb_hrdata (to 0), the fabric side of all
+       crossings
+     - ahb_hreadyout is 0 and ahb_hresp OKAY, so a transfer offered now
+       waits. The core keeps its active configuration and cfg_valid, so
+       traffic continues and cl_ready is not affected. The counters keep
        counting.
-     - The slave takes its first address phase at the third rising fabric_clk
-       edge after fabric_rst_n rises. CONFIG = 0x3 is then sent to the core
-       (STATUS[3] until acknowledged) and applied at the next GROW.
+     - ahb_hreadyout rises at the third rising fabric_clk edge after
+       fabric_rst_n rises, and the next edge takes a waiting address phase.
+       Once any configuration transfer in flight has finished its handshake,
+       CONFIG = 0x3 is sent to the core (STATUS[3] until acknowledged) and
+       applied at the next GROW.
    * - test
-     - test access port (Test-Logic-Reset, IDCODE) and MBIST run, both at
-       once
-     - A running MBIST test is aborted and the buffer is emptied, with the
-       window kept. Otherwise traffic is not affected.
+     - test access port (Test-Logic-Reset, IDCODE) and the MBIST run bit, at
+       once and with no test_clk
+     - MBIST sees run fall at the third core_clk edge. A running test is
+       aborted and the buffer is emptied, with the window kept, and done and
+       fail clear. Otherwise traffic is not affected.
      - The first test_clk rising edge is taken by the test access port
        normally, provided test_rst_n rose at least a recovery time before it.
 
-The bus master must be held in reset until the slave has left it, which a
-master released by the same reset through a two-flop synchroniser does.
-A transfer started earlier would complete with OKAY and no effect.
+A transfer offered during a fabric reset waits with ahb_hreadyout low and
+completes after the reset, so the bus master may leave reset before the slave.
+This departs on purpose from the usual AHB-Lite reset value of HREADYOUT,
+which is 1, because no port of the unit accepts a transfer while the logic
+behind it is in reset.
 
-A flush pending when the core reset starts is either carried out on the empty
-window or dropped, and either is allowed. In both cases no round is sent for
-it and STATUS[1] clears after the reset. A flush pending when the fabric reset
-starts is carried out if the core had seen it and lost otherwise. STATUS[1]
-reads 0 after a fabric reset, and a new CONTROL write starts a flush once the
-earlier handshake has finished.
+A flush requested before a core reset stays requested and is served once after
+it, on the empty window, so no round is sent for it. A fabric reset withdraws a
+flush request. If the core had already started that flush it finishes it, and
+otherwise the request is lost. STATUS[1] reads 0 after a fabric reset, except
+for a few cycles at the end of a flush the core had started, and a new CONTROL
+write starts a flush once the earlier handshake has finished.
 
 Requests that meet
 ==================
@@ -778,14 +807,18 @@ Requests that meet
    * - a flush with rounds still in the buffer
      - The core records the rounds accepted when the request arrives and keeps
        committing normally until all of them are in the window. It then drains
-       the window and acknowledges. With rounds 0 to 3 in the window and 4 to
-       6 in the buffer, rounds 0 to 6 are sent in order as if the stream had
-       continued, and the window is then empty.
+       the window and acknowledges. With rounds 0 to 2 in the window, round 3
+       staged and rounds 4 to 6 in the buffer, rounds 0 to 6 are sent in order
+       as if the stream had continued, and the window is then empty.
    * - a flush or a configuration write while input has stopped (window full,
        nothing staged, buffer empty)
      - The configuration is acknowledged at once and applied at the next GROW.
        The flush is acted on while the sequencer waits, drains the D rounds
        (each is sent) and then acknowledges.
+   * - a flush acknowledge and the packer
+     - STATUS[1] clears as soon as the window is empty, while up to two
+       rounds may still be in the packer. They leave as usual, and
+       ROUNDS_OUT counts them.
    * - a flush against arriving rounds
      - Rounds accepted after the request reaches the core wait in the buffer
        and are processed normally after the drain. A round whose beat 3 is
@@ -798,14 +831,15 @@ Requests that meet
        ID, CONFIG and STATUS are served normally, and a CONFIG write is sent
        once the core is out of reset.
    * - MBIST against pending traffic
-     - MBIST waits until the sequencer is idle, with cl_ready held low. It
-       then runs and empties the buffer. Rounds in the window and a staged
-       round are kept and sent. Rounds in the buffer are lost and counted
-       nowhere.
+     - MBIST waits until the sequencer and the arrival are idle, with
+       cl_ready held low. It then runs and empties the buffer. Rounds in the
+       window and a staged round are kept and sent. Rounds in the buffer are
+       lost and counted nowhere.
    * - MBIST during a flush
      - The flush stops with the sequencer and resumes after the test, then
-       completes with the rounds left in the window. The rounds emptied from
-       the buffer are not sent.
+       completes with the rounds left in the window and a staged round. Its
+       recorded target moves up with the read pointer, and the rounds emptied
+       from the buffer are not sent.
    * - cl_first on beat 1, 2 or 3
      - The round restarts at the same address, and FRAMING_ERRORS counts one.
    * - beats before the first cl_first
@@ -818,7 +852,9 @@ Requests that meet
        the beat is lost.
    * - pf_ready held low
      - pf_valid and the beat stay. When both round buffers are full the
-       COMMIT waits, the buffer fills and cl_ready falls. Nothing is lost.
+       COMMIT waits, the buffer fills and cl_ready falls. By then the unit
+       holds 256 rounds in the buffer, D in the window, one staged and two in
+       the packer, 262 at D = 3. Nothing is lost.
    * - a counter event during a snapshot
      - It is counted in this snapshot or the next, and the order is free.
    * - two CONFIG writes in quick succession

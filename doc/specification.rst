@@ -8,7 +8,8 @@ The unit takes the grown clusters of each syndrome round from the
 cluster-growth block, keeps the last D rounds in a window of flip-flops, builds
 a spanning forest over the grown edges, peels it into edge flips and sends the
 corrections of the oldest round to the Pauli-frame block. It is built in ASAP7
-for 850 MHz and holds about 183,000 placed cells and eight 256 x 128 SRAMs.
+for 850 MHz with a window of D = 3 rounds, and holds about 262,000 cells at
+synthesis and eight 256 x 128 SRAMs.
 
 A round arrives as four 256-bit beats and is written into the arrival buffer,
 eight SRAMs that hold up to 256 pending rounds at one address each. The
@@ -57,9 +58,10 @@ Window
 ======
 
 Each tile holds D slots for each of its 32 vertices, so 2 x 16 x D nodes. The
-window depth D is the WINDOW_DEPTH parameter of swd_tile and swd_top, accepted
-from 3 to 6. Slot s of node (c, y) sits at physical height y x D + s in the
-tile, which is also its lane index.
+window depth D is WINDOW_DEPTH in swd_pkg, which is 3. swd_tile takes it as the
+default of its parameter, swd_top instantiates the tiles with no override, and
+every module accepts 3 to 6. Slot s of node (c, y) uses lane y x D + s on the
+tile edge next to column c.
 
 The slots form a ring. Each tile keeps a pointer ``newest`` (a slot index) and
 ``count`` (valid rounds, 0 to D). The age of slot s is (newest - s) mod D, and
@@ -92,8 +94,8 @@ the two reserved codes:
      - {5'b11111, 1'b0, parent[2:0], done, parity}, recognised by
        bits [10:5] = 6'b111110
 
-The table below follows one tile at D = 4 through a COMMIT and a LOAD. Before
-the step newest = 1 and count = 4, so slot 2 holds the oldest round. COMMIT
+The table below follows one tile at D = 3 through a COMMIT and a LOAD. Before
+the step newest = 1 and count = 3, so slot 2 holds the oldest round. COMMIT
 clears slot 2 and LOAD writes the staged round into slot (newest + 1) mod D,
 which is slot 2 again.
 
@@ -104,19 +106,19 @@ which is slot 2 again.
    * - State
      - newest
      - count
-     - Ages of slots 0, 1, 2, 3
+     - Ages of slots 0, 1, 2
    * - before COMMIT
      - 1
-     - 4
-     - 1, 0, 3, 2
+     - 3
+     - 1, 0, 2
    * - after COMMIT
      - 1
-     - 3
-     - 1, 0, invalid, 2
+     - 2
+     - 1, 0, invalid
    * - after LOAD
      - 2
-     - 4
-     - 2, 1, 0, 3
+     - 3
+     - 2, 1, 0
 
 After a core reset the window is empty. It fills without steps, since a staged
 round is loaded whenever count < D. A step runs only with the window full and a
@@ -202,11 +204,14 @@ registers it in a lane input register before its node reads it. A hop inside a
 tile therefore takes one cycle and a hop across a tile edge two. This lane
 timing is part of the specification, because the forest depends on it.
 
-The tile's settled flag is set when no label register and no lane input
-register of the tile changed in the last cycle. It is held low in the first 3
-cycles of GROW. One cycle in which all eight tiles are settled is a fixed
-point of the whole window, because any change of a label is seen as a change
-of some register in the next cycle.
+The tile's settled flag is set when no node of the tile lowered its label at
+the last two clock edges. The second edge stands in for the lane input
+registers, which copy a neighbour's label one edge later, so one cycle in
+which all eight tiles are settled is a fixed point of the whole window. The
+nodes' lowered signals are gathered in registers of eight nodes each before
+the flag register, which keeps the wide OR off the end of the node's minimum
+tree and costs one cycle. The flag is also held low for the first cycles of
+the phase. The resulting latency is given under Step sequence.
 
 As an example, take defects at (3, 5) and (4, 5) in the newest round with
 E(3, 5) grown. They lie in tiles 1 and 2. Node (3, 5) has ID 84 and node (4, 5)
@@ -225,7 +230,10 @@ A neighbour u is a child of node v when the edge between them is grown and u's
 parent points at v. In a tile this is read from u's registers. Across a tile
 edge it is read from the lane input register, which counts only when it holds a
 peel word. A lane whose edge is grown but whose register does not yet hold a
-peel word is unknown.
+peel word is unknown. The check looks at bits [10:6] only, so a lane holding
+the no-edge code also counts as known, and with parent field 7 it is never a
+child. Tile 7's east_in is tied to the no-edge code, so a disabled east
+boundary never holds up PEEL.
 
 A node becomes done when it has no unknown neighbour and all its children are done.
 Its parity is set at the same time to its defect bit XOR the parities of its
@@ -329,36 +337,78 @@ seq_cmd.
    * - Action
      - Condition and effect
    * - prefetch
-     - When nothing is staged and a round is pending, read all eight SRAMs at
-       rptr. One cycle later round_load is asserted to all tiles, rptr
-       advances and the round is staged.
+     - When nothing is staged, a round is pending and MBIST is not active,
+       the read is decided in cycle t - 1 and all eight SRAMs are read at rptr
+       in cycle t, in which cl_ready is low. round_load is asserted to all
+       tiles in t + 1, rptr advances, and the round counts as staged from
+       t + 2.
    * - LOAD
      - When a round is staged, count < D and no step is running. count rises.
    * - GROW
      - Starts a step when count = D and a round is staged, or when a flush
-       drain is active and count > 0. The active configuration is taken from
-       the holding register in the same cycle.
+       drain is active and count > 0, and MBIST is not active. The active
+       configuration is taken from the holding register in the same cycle.
    * - PEEL
-     - Issued in the first cycle in which all eight settled flags are set.
+     - Issued one cycle after the first cycle of the GROW phase in which the
+       flags are used and all eight settled flags are set.
    * - COMMIT
-     - The commit register takes, in one cycle, the AND of the eight
-       registered peeled flags, the pointer compare (count = D and a round
-       staged, or a flush drain) and the packer's buffer-free signal. count
-       falls and the fault flags are counted.
+     - Issued one cycle after the first cycle of the PEEL phase in which the
+       flags are used and all eight peeled flags are set, provided the window
+       is full with a round staged (or a flush drain) and a packer buffer is
+       free. count falls and the fault flags are counted.
 
-A flag reaches the sequencer through the sequencer's command flop, the tile's
-command register, the node update, the flag register and the tile output. The
-sequencer ignores the flags for a fixed number of cycles after each command to
-cover this (see the sequencer), and each tile drives seq_settled only in GROW
-and seq_peeled and seq_fault only in PEEL, so a flag of the previous phase cannot
-be taken. The packer captures the 768 correction bits a fixed number of
-cycles after COMMIT (see the sequencer).
+Commands and flags are registered at both ends, which fixes the latencies
+below. C is the cycle in which a command is on seq_cmd.
 
-seq_en opens each tile's root clock gate. It is a flop output, 1 while any
-command, phase or staging load is in flight for the tiles and 0 when the
-window is idle. It resets to 1 and stays 1 for at least 4 cycles after the core
-reset ends, so that each tile takes its registered reset even when it was
-gated.
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Cycle
+     - Event
+   * - C
+     - command on seq_cmd, straight from a sequencer flop
+   * - C + 1
+     - the command is in the tiles' command registers and the phase starts
+   * - C + 2
+     - a tile can show the new phase's seq_peeled and seq_fault
+   * - C + 4
+     - the sequencer uses the tile flags for the first time
+   * - C + 5
+     - seq_settled can be high, one cycle later because of its extra
+       register stage
+
+The sequencer therefore ignores the tile flags in the command cycle and the
+three cycles after it. Each tile also drives seq_settled only in GROW and
+seq_peeled and seq_fault only in PEEL, so a flag of the previous phase is never
+taken. GROW takes at least 6 cycles (PEEL in C + 6 at the earliest) and PEEL at
+least 5.
+
+The commit register is the flop that issues COMMIT (seq_cmd[2]). The AND of
+the eight peeled flags feeds it directly. The other terms (window full with a
+round staged or a flush drain, and a free packer buffer) are registered a
+cycle earlier, which keeps the long wires from the tiles off a deeper path.
+None of them can fall during PEEL except through a commit.
+
+With COMMIT in cycle K, a packer buffer is reserved at the end of K, the tiles
+load corr_data at the end of K + 1, and the packer captures it at the end of
+K + 3, one cycle later than needed for margin. The staged round is loaded with
+LOAD in K + 2. The next GROW comes in K + 6 at the earliest, because the round
+behind it must be prefetched first. A step therefore costs at least 17 cycles
+of control: 6 in GROW, 5 in PEEL and 6 from COMMIT to the next GROW.
+
+Two assertions in the sequencer check the step in every simulation. COMMIT
+must follow a cycle in which all eight peeled flags of the current PEEL phase
+were set outside the blanking cycles, and PEEL a cycle in which all eight
+settled flags of the current GROW phase were.
+
+seq_en opens every tile's root clock gate and comes from one flop shared by
+the eight tiles. It resets to 1 and stays 1 for 5 cycles after the core reset
+is released, so that every tile takes its registered reset even when it was
+gated. After that it is 1 in every GROW and PEEL cycle, in every command and
+round_load cycle and for 5 cycles after the last of these, and 0 otherwise.
+The trailing cycles give the tiles the edges they need to take the NOP that
+follows a command.
 
 Configuration written on the bus is captured in a holding register in the core
 at once and acknowledged, and copied into the active configuration at the next
@@ -373,6 +423,12 @@ window, then drains the window by committing with no staged round until count
 is 0, and then acknowledges. The prefetch reads no round at or past the
 recorded pointer until the flush is acknowledged, so rounds completed after
 the request wait in the buffer and are processed normally after the drain.
+The acknowledge rises as soon as count is 0 with no step running. It does not
+wait for the packer, which may still hold the last two rounds.
+
+When an MBIST run ends, the read pointer moves up to the write pointer, which
+drops the pending rounds and a partial round, and a recorded flush target
+moves with it.
 
 Rated workload
 ==============
@@ -386,12 +442,15 @@ grown edges are the errors plus each edge at a defect, taken with probability
 1/2. About 5% of vertices then carry a defect.
 
 A step costs about twice the longest weighted path of its largest cluster
-(GROW and PEEL) plus about 14 cycles of control. On this workload the longest
-path averages about 9 cycles and reaches about 29, so a step averages about 32
+(GROW and PEEL) plus the 17 cycles of control. On this workload the longest
+path averages about 9 cycles and reaches about 29, so a step averages about 35
 cycles and passes 64 only rarely. The 256-round buffer absorbs the slow steps,
 and cl_ready falls when it is full. Full load is this workload at the rated
 rate, quarter load is one round per 256 cycles and idle is no arrivals with
 the window settled.
+
+The workload run measures 64 cycles a round, which is the arrival rate, so the
+window keeps up. The quarter-load run measures 256.
 
 Units
 =====
@@ -428,8 +487,9 @@ Units
      - two 768-bit round buffers, the six output beats and the pf\_ handshake
    * - swd_regs
      - top
-     - AHB-Lite slave on fabric_clk with configuration and counters, and the
-       crossings to the core
+     - AHB-Lite slave on fabric_clk with the configuration, and the crossings
+       to the core. Its core half (swd_regs_core) holds the counters, the
+       snapshot and the configuration holding register.
    * - swd_mbist
      - top
      - March C- on the eight macros in parallel, on core_clk
@@ -455,18 +515,39 @@ scan and test inputs. The tile has no asynchronous reset.
 Floorplan
 =========
 
-The tile is tall and narrow so that its east and west edges hold the lanes and
-eight tiles fit a 1.6 : 1 top. Node (c, y, slot) is placed in column c at
-height y x D + slot, and each lane pin sits at the same height on both edges,
-so a lane crosses the channel straight. Lane pins use M4 and M6, with the M6
-straps laid between the pin rows. The top-facing ports are on the tile's south
-edge, with clk, rst_n and seq\_ at its centre.
+The tile is tall and narrow, so that its east and west edges hold the lanes and
+eight tiles fit a 1.6 : 1 top. The pins of lane l = y x D + slot are centred
+at height (l + 0.5) x H / (16 D) on both edges, where H is the tile height, so
+each lane owns a band of 3.122 um at D = 3. The 12 eastward bits (east_out and
+west_in) are on M4 two tracks apart, and the 11 westward bits (east_in and
+west_out) on M6 two tracks apart. Pins that face each other across a channel
+sit at the same height on the same layer, so a lane crosses the channel
+straight and needs no buffer.
+
+The ports to the top are on the tile's south edge, from west to east:
+
+* scan_in[0..3], scan_en, test_mode, cfg_tile_id[0..2], cfg_boundary_east,
+  cfg_boundary_north and corr_data[0..95],
+* at the centre, seq_cmd[0..2], seq_en, clk, rst_n, seq_settled, seq_peeled
+  and seq_fault, all on M5,
+* round_load, round_data[0..127] and scan_out[0..3].
+
+The other south pins alternate between M5 and M3. scan_out sits at the east
+corner, so a chain steps straight on into the next tile. The root clock gate is
+fixed beside the clk pin, so its clock arrives early and seq_en has no wire
+across the tile.
+
+In the tile, M1 and M2 carry the rails. M5 straps come in VDD and VSS pairs
+every 5.376 um, kept 2 um clear of the east and west edges where the lane pins
+turn in. An M6 strap runs along every inner lane-band edge, VDD and VSS in
+turn, between the pin groups of neighbouring lanes. The supply pins are on M6,
+and tile signals use M2 to M6.
 
 The top is laid out from the data flow, from north to south:
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 15 60
+   :widths: 20 15 65
 
    * - Band
      - Height
@@ -475,34 +556,49 @@ The top is laid out from the data flow, from north to south:
      - 10 um
      -
    * - tile row
-     - 180 um
-     - tiles 0 to 7 from west to east
+     - 149.85 um
+     - tile j in R0 at (20.160 + 59.904 j, 158.208) um, from west to east
    * - channel
      - 12 um
-     - the sequencer at the centre, under tiles 3 and 4
+     - the sequencer, under tiles 3 and 4
    * - SRAM band
      - 84 um
-     - SRAM j at the east side of tile j's slice, R0, its pins facing west to
-       the slice's logic
+     - SRAM j in R0 at (52.416 + 59.904 j, 62.208) um, at the east side of
+       tile j's slice, its pins on its west edge facing the slice's logic
    * - south band
-     - about 60 um
-     - input registers and write steering and MBIST at the centre, the
-       packer's output registers under each tile, swd_regs, swd_tap and the
-       scan logic at the west end
+     - 62.2 um
+     - the rest of the top's logic, with the packer's output registers under
+       each tile and the fabric half of swd_regs and swd_tap at the west end
 
-Placed on that outline, tile j's lower-left corner is at (20 + 66j, 159) um and
-SRAM j's at (59.28 + 66j, 63) um, both rounded to the site grid.
+Cell rows end 2 um below the tile row, so the channels between tiles and the
+north margin hold no top cells. The sequencer is fenced to its channel, midway
+between the eight tiles' flags. Each tile's 16 packer output registers are
+fenced to a 10 x 8 um box above their pf_data pins, and the fabric half of
+swd_regs and swd_tap to the south band under tile 0. The rest is placed
+freely, and the top's standard cells fill about 3% of the rows.
 
-cl\_ and core\_ pins take the centre of the south edge, and pf_data[16j+15:16j]
-lies under tile j with pf_valid, pf_first and pf_ready spread beside it. In
-each bus the bit index rises from west to east. The ahb\_, fabric\_, test\_ and
-scan\_ pins are on the west edge.
+The south edge holds 392 pins on M5 at a 0.192 um pitch, from west to east:
 
-Tiles route M1 to M6 with supply pins on M6, and the top routes M1 to M7. M1
-and M2 carry the rails and M5 and M6 the straps in the tile. The top adds M7,
-M8 and M9 straps, fed from a 50 um bump array of alternating VDD and VSS over
-the whole unit, each bump a source point on M9. The top joins the tiles' M6
-and the SRAMs' M4 through macro grids.
+* pf_data[16j+15:16j] under tile j for tiles 0 to 3, bit 16j westmost,
+* cl_valid, cl_first, cl_ready and cl_data[0..127], the half-beat for SRAMs
+  0, 2, 4 and 6,
+* core_rst_n and core_clk at the centre,
+* cl_data[128..255], pf_valid, pf_first and pf_ready,
+* pf_data of tiles 4 to 7.
+
+The cluster-growth and Pauli-frame blocks abut this edge in the same order.
+The west edge holds 114 pins on M4 at a 0.384 um pitch from y = 4 um
+northward: scan_en, scan_in[0..5], scan_out[0..5], the test\_ pins,
+fabric_clk, fabric_rst_n, the ahb\_ inputs, ahb_hreadyout, ahb_hresp and
+ahb_hrdata[0..31].
+
+The top's grid has M1 and M2 rails, M7 straps 0.544 um wide at a 10.8 um
+pitch, and M8 and M9 straps 1.6 um wide at a 12.5 um pitch, in VDD and VSS
+pairs about each bump row and column. A 10 x 7 array of 16 um bumps at a 50 um
+pitch covers the unit, VDD and VSS alternating along both axes, and each bump
+feeds the M9 straps under its pad. The M7 straps cross the tiles' M6 supply
+pins, and M5 and M6 straps over each SRAM lift its M4 supply bars to M7. Top
+signals use M2 to M7.
 
 Clocks, resets and modes
 ========================
@@ -526,11 +622,17 @@ Clocks, resets and modes
 
 There are two modes. In func, test_mode = 0 and scan_en = 0. In shift,
 test_mode = 1 and scan_en = 1, and the root clock_mux of core_clk and of
-fabric_clk passes test_clk, so all flops shift on test_clk. Setup is checked
-at the slow corner (SS, 0.63 V, 100 C) and hold at the slow and fast corners,
-with 35 ps setup and 8 ps hold uncertainty and 5% OCV in both modes. The cl\_
-and pf\_ ports have 470 ps input and output delay on core_clk and the ahb\_
-ports 1,000 ps on fabric_clk.
+fabric_clk passes test_clk, so all flops shift on test_clk. Each root
+clock_mux is built from kit cells (an inverter and an AO22), so a constant
+test_mode leaves exactly one clock through it and case analysis alone selects
+the clock of each mode.
+
+Setup is checked at the slow corner (SS, 0.63 V, 100 C) and hold at the slow
+and fast corners, with 35 ps setup and 8 ps hold uncertainty and 5% OCV in
+both modes. At both levels every input is driven by a BUFx4_ASAP7_75t_R and
+every output sees 5 fF. The cl\_ and pf\_ ports have 470 ps input and output
+delay on core_clk, the ahb\_ ports 1,000 ps on fabric_clk, and the test access
+port and, in shift, the scan ports 2 ns on test_clk.
 
 core_clk enters at the centre of the south edge, passes its clock_mux and
 feeds the top's tree, which reaches each tile's clk pin at the centre of its
@@ -538,12 +640,14 @@ south edge. Each tile's root clock gate sits beside that pin. The SRAM clocks
 are taken early from the tree to absorb the SRAM hold time on the write path.
 
 Each domain has a separate active-low reset port (core_rst_n, fabric_rst_n,
-test_rst_n), asserted asynchronously and released through a reset_sync on the
-second clock edge. The domain's flops use the synchronised reset as a
-synchronous reset, because no ASAP7 scan flop has an asynchronous one. Tiles
-register rst_n before use. The test access controller and the MBIST control
-flops are the exception and clear asynchronously on test_rst_n, as IEEE 1149.1
-asks of TRST.
+test_rst_n), asserted asynchronously. core_rst_n and fabric_rst_n are released
+through a reset_sync on the second clock edge, and the domain's flops use the
+synchronised reset as a synchronous reset, because no ASAP7 scan flop has an
+asynchronous one. Tiles register rst_n before use. test_rst_n goes straight to
+the asynchronous clears of the test access controller, which also holds the
+MBIST run bit. It has no synchroniser, because IEEE 1149.1's TRST is
+asynchronous and a synchroniser would make the controller ignore the first
+test_clk edges after the release.
 
 The clock domains meet only at these crossings:
 
@@ -571,23 +675,22 @@ The clock domains meet only at these crossings:
      - sync_2ff on a static level
    * - MBIST done and fail
      - core to test
-     - sync_2ff on levels. done rises at least 4 cycles after the last change
-       of fail, so fail has settled when done is seen.
+     - sync_2ff on levels. done rises 4 core cycles after the last compare,
+       so fail has settled when done is seen.
 
 Test
 ====
 
 The unit has full scan with muxed scan flops (the kit's SDFH cells, whose only
 output is QN), swapped in after the floorplan and stitched in placement order.
-Each tile has four chains. At the top, chain k (0 to 3) runs through chain k
-of tiles 0 to 7 in order, and chains 4 and 5 hold the top's own flops.
-A lockup latch is placed wherever a chain changes clock tree. The reset
-synchronisers, the test access controller and the MBIST control flops stay off
-the chains, because their flops clear asynchronously.
-
-At D = 4 a tile holds about 4,400 flops, so chains 0 to 3 are each about 8,800
-flops long and set the shift time (about 88 us a pattern at 100 MHz). The exact
-lengths are set at first synthesis.
+Each tile has four chains of 849, 849, 849 and 850 flops. At the top, chain k
+(0 to 3) runs through chain k of tiles 0 to 7 in order, so these chains hold
+6,792, 6,792, 6,792 and 6,800 flops and set the shift time, about 68 us a
+pattern at 100 MHz. Chains 4 and 5 hold the top's own flops, about 2,500 in
+all. A tile has one clock tree, so its chains need no lockup latch, and a hop
+from tile to tile is timed like a lane. The test access controller and the
+reset synchronisers stay off the chains, because their flops clear
+asynchronously, and so does the first stage of every synchroniser.
 
 Every clock gate's test enable is scan_en. The tile's root gate is also held
 open by test_mode, so its test enable is scan_en OR test_mode.
@@ -599,21 +702,66 @@ and its effect on traffic are given in the Sicily-SWD interface document.
 Sizes and margins
 =================
 
-Tile outline and window depth
------------------------------
+Window depth and cell count
+---------------------------
 
-At D = 4 a floor count gives 21 flops a node (label 11, parent 3, done,
-parity, defect, E, N, T and the stored T flip), 2,688 node flops, 1,472 lane
-input flops (64 lanes of 11 bits from the east and 64 of 12 from the west),
-128 staging and 96 correction flops, about 4,400 in all. With the
-eleven-bit compare-selects that is about 25,000 cells and 4,000 um2, and a
-realistic count is nearer 40,000 cells and 5,500 um2.
+A floor count gives 21 flops a node (label 11, parent 3, done, parity, defect,
+E, N, T and the stored T flip), 23 lane input flops a lane (11 from the east
+and 12 from the west), and 128 staging and 96 correction flops. At D = 3 that
+is 96 x 21 + 48 x 23 + 224 = 3,344 flops, and the tile control adds the rest
+of the 3,397 below. Synthesis at the slow corner gave the following tile
+sizes (run record "First synthesis", in runs/):
 
-The tile starts at 56% utilization. The first cut is 56 x 180 um, and 56% of
-its 10,080 um2 holds 5,650 um2 of cells. The outline is recomputed from the
-first synthesis as cell area / 0.56, keeping the 56 um width while the height
-stays within 180 um, and frozen at RTL freeze. A larger tile is widened
-instead, and the top outline follows from the same margins.
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 30 30
+
+   * - D
+     - Cells
+     - Flops
+     - Cell area (um2)
+   * - 3
+     - 31,961
+     - 3,397
+     - 3,915.5
+   * - 4
+     - 41,501
+     - 4,447
+     - 5,173.6
+   * - 5
+     - 52,175
+     - 5,497
+     - 6,498.2
+   * - 6
+     - 62,510
+     - 6,547
+     - 7,808.8
+
+The plan allowed 21,000 cells a tile and 15,000 for the top's own logic, so
+8 x 21,000 + 15,000 = 183,000 cells. D = 3 comes nearest, so WINDOW_DEPTH is
+3, and the tile is still 52% over its share. Every node needs its 21 flops and
+the seven-input compare-select tree of its label update, and 21 to 24% of the
+cells are inverters, because the kit's scan-capable flops have only a QN
+output and nearly every flop needs one. The top's own logic came to 6,337
+cells (2,599 flops), 58% under its share, and to about 6,500 after the
+counters were rebuilt from 8-bit segments.
+
+The planned size is therefore corrected to the measured one:
+
+    8 x 31,961 + 6,500 = about 262,000 cells at synthesis
+
+Nothing is padded or cut to meet the earlier figure.
+
+Tile outline
+------------
+
+The tile is sized from its synthesised cell area at 56% utilization of the
+core, with 1.08 um margins (20 sites and 4 rows). Its height follows from the
+top's budget. Across, the top holds 40 um of margins, eight tiles and seven
+10 um channels, about 8W + 110 um for a tile width W. Up, it holds the tile and
+166 um of margin, channel, SRAM band and south band. At 1.6 : 1 the tile's
+height must be H = 5W - 97.25 um, and a core of 3,915.5 / 0.56 = 6,992 um2
+then fixes W.
 
 .. list-table::
    :header-rows: 1
@@ -621,87 +769,88 @@ instead, and the top outline follows from the same margins.
 
    * - Figure
      - Value
-   * - tile cells at D = 4
-     - (set at first synthesis)
-   * - tile cell area at D = 4
-     - (set at first synthesis)
-   * - top logic cells
-     - (set at first synthesis)
-   * - WINDOW_DEPTH
-     - (set at first synthesis)
-   * - final tile outline
-     - (set at first synthesis)
-
-The estimates are 21,000 cells a tile and 15,000 for the top's own logic, so
-8 x 21,000 + 15,000 = 183,000 cells. Nodes and lanes both grow linearly with D,
-so the count at D = 4 scales by D / 4. D is set within 3 to 6 to come nearest
-to the estimates. For example, 40,000 cells at D = 4 gives about 30,000 at
-D = 3, and D = 3 is taken. If the count is still off, the planned size is
-corrected to the measured one, and nothing is padded or cut to reach it.
+   * - die
+     - 49.464 x 149.850 um
+   * - core
+     - 47.304 x 147.690 um, 547 rows of 876 sites
+   * - utilization as synthesised
+     - 56.0% of the core
+   * - utilization as placed, after scan swap and repair
+     - 62.2%
+   * - lane band
+     - 3.122 um
 
 Top outline
 -----------
 
-The width is set by the tile row:
+The tile pitch is the tile width plus 10 um, rounded up to the 0.576 um macro
+grid, which gives 59.904 um and channels of 10.44 um (the limit is 12 um). With
+the 20 um margins rounded to the same grid, the width is
 
-    20 + 8 x 56 + 7 x 10 + 20 = 558 um
+    20.16 + 7 x 59.904 + 49.464 + 20.16 = 509.112 um
 
-with 20 um margins and eight tiles at a 66 um pitch, leaving 10 um channels
-(the limit is 12 um). At 1.6 : 1 with the long edge south the height is
-558 / 1.6 = 349 um, which the bands take as 10 + 180 + 12 + 84 + 63.
-The cells of the tiles (8 x 5,650 um2), the SRAMs (8 x 1,404 um2) and the
-top's logic fill about 30% of the 195,000 um2, so the outline is set by the
-tile row and the aspect ratio, not by the top's logic.
+and the height, 509.112 / 1.6 rounded to whole rows, is 318.060 um
+(1.6007 : 1). The bands take it as 10 + 149.85 + 12 + 84 + 62.2 um. The cells
+of the tiles (8 x 3,915.5 um2), the SRAMs (8 x 1,404 um2) and the top's logic
+fill about 27% of the 161,900 um2, so the outline is set by the tile row and
+the aspect ratio, not by the top's logic.
 
 Pins
 ----
 
-The south edge holds 392 pins: 259 cl\_ pins and the two core\_ pins at the
-centre and 131 pf\_ pins, of which 16 data pins sit under each tile. The west
-edge holds 114 pins.
-
-Each tile edge carries 23 pins per lane (12 + 11), so 368 x D pins a side, or
-1,472 at D = 4. On 180 um that is one pin every 0.12 um. Split evenly between
-M4 (0.048 um pitch) and M6 (0.064 um pitch), that puts about 20% of the M4 tracks
-and 26% of the M6 tracks of an edge into lane pins before the straps.
+Each tile edge carries 23 pins a lane (12 + 11), so 368 x D pins a side, or
+1,104 at D = 3, one every 0.136 um of the 149.85 um edge. With the two-track
+spacing a lane's pins span about 1.06 um of M4 and 1.28 um of M6 in the middle
+of its 3.122 um band, which leaves room for the M6 strap on the band edge.
+About 18% of an edge's M4 tracks and 23% of its M6 tracks hold lane pins.
 
 Timing budgets
 --------------
 
-The core_clk period is 1,176 ps, of which 35 ps is uncertainty.
+The core_clk period is 1,176 ps, of which 35 ps is uncertainty, so the two
+sides of every tile port share 1,141 ps:
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 50 30
+   :widths: 28 12 12 48
 
-   * - Path
-     - Route
-     - Budget
-   * - commit
-     - tile settled or peeled flag flop, about 230 um from tile 0 or 7 to the
-       sequencer at the centre, AND of eight, pointer compare, commit flop
-     - one cycle, about 450 ps used
-   * - lane
-     - node flop, tile edge, 10 um channel, lane input flop
-     - one cycle each way, with 10 ps of hold margin at each tile port
-   * - seq_en
-     - sequencer flop to the tile's root clock gate, which is clocked early
-       by the tile's insertion delay. No logic follows the flop.
-     - the period less that insertion, about 900 ps
-   * - round data
-     - SRAM clock to output (218 ps, 240 ps with a 10% derate), about 90 um,
-       staging register
-     - one cycle
-   * - write data
-     - beat register at the centre, up to about 330 um to SRAM 7's far pins,
-       50 ps setup and hold at the SRAM
-     - one cycle, about 500 ps spare
+   * - Tile ports
+     - Outside
+     - Inside
+     - Outside covers
+   * - east_in, west_in, east_out, west_out, scan_in, scan_out
+     - 575 ps
+     - 565 ps
+     - the 10 um channel and the other tile's half of the cycle
+   * - seq_cmd, seq_en, round_load, cfg\_ inputs, rst_n
+     - 400 ps
+     - 741 ps
+     - a sequencer flop, about 230 um to tile 0 or 7, the top's buffer tree
+       and skew between tiles
+   * - round_data
+     - 450 ps
+     - 691 ps
+     - SRAM clock to output (218 ps, 240 ps with a 10% derate), about 90 um
+       up to the tile, the top's repair and the SRAM clock placement
+   * - seq_settled, seq_peeled, seq_fault, corr_data
+     - 800 ps
+     - 341 ps
+     - about 230 um to the sequencer or the packer, then the AND of eight and
+       the commit flop's setup, about 320 ps of work
 
-The lane hold margin is kept because flat timing on this kit was seen 4 to 6
-ps worse than the block timed alone. The write path runs about 240 um east and
-up to about 90 um north to SRAM 7's upper data pins. The nearest SRAMs (3 and
-4) sit almost under the register, so their hold is met by taking the SRAM
-clocks early, which the setup side pays for.
+Every port also has a minimum delay of -10 ps, which keeps 10 ps of hold
+margin, because flat timing on this kit was seen 4 to 6 ps worse than the
+block timed alone. seq_en has no logic between port and gate, and the gate is
+clocked about one insertion delay (about 280 ps) early. That leaves about
+900 ps from the sequencer flop to the gate, of which the tile keeps about
+900 - 35 - 400 = 465 ps.
+
+At the top, the write data runs from the beat register near the centre of the
+south band to all eight SRAMs in one cycle, with 50 ps of setup and hold at the
+SRAM. SRAM 7's far pins are about 220 um east and up to about 110 um north,
+some 330 um of wire, which leaves about 500 ps spare by estimate. The nearest
+SRAMs (3 and 4) sit almost under the register, so their hold is met by taking
+the SRAM clocks early, which the setup side pays for.
 
 Figures that rest on the SRAM model are estimates, because the model has a
 typical corner only. We take its delays 10% slower at the slow corner.

@@ -1,0 +1,60 @@
+Runs
+====
+
+One row per run that decided something. Slack at the slow corner (SS, 0.63 V,
+100 C) with 5% OCV and 35 ps setup uncertainty; ideal clocks before the clock
+tree. Commits are those of the RTL and scripts that the run used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Worst hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Commit
+   * - First synthesis, D = 3
+     - tile
+     - synthesis
+     - +4 (estimate)
+     - 0
+     - not timed
+     - n/a
+     - n/a
+     - 3,915.5
+     - db417a8
+   * - First synthesis
+     - top
+     - synthesis
+     - +8 (estimate)
+     - 0
+     - not timed
+     - n/a
+     - n/a
+     - 1,121 (own logic)
+     - db417a8
+   * - Tile placement 1
+     - tile
+     - global placement, scan stitched
+     - +79.6
+     - 0
+     - -19 (ideal clocks)
+     - 0
+     - n/a
+     - 4,449
+     - 27cc0c9
+   * - Top placement 1
+     - top
+     - global placement
+     - -76.2 (core_clk)
+     - -546.9
+     - -7.0 (ideal clocks)
+     - 0
+     - n/a
+     - 1,683 (own logic)
+     - cf49421
