@@ -225,13 +225,28 @@ foreach {out in} {east_out west_in east_in west_out} {
 result "unmatched lane pins" $mismatched
 
 # Root clock gate
-set enable_loads {}
-set enable_net [[$block findBTerm seq_en] getNet]
-foreach iterm [$enable_net getITerms] {
-    lappend enable_loads "[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]"
+# seq_en reaches the root gate's enable through its port buffer and nothing else.
+proc net_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
 }
-result "seq_en loads" $enable_loads
-if {[llength $enable_loads] != 1 || ![string match ICG*/ENA [lindex $enable_loads 0]]} {
+set enable_loads [net_loads [[$block findBTerm seq_en] getNet]]
+set enable_path {}
+if {[llength $enable_loads] == 1 && [string match BUF* [[[[lindex $enable_loads 0] getInst] getMaster] getName]]} {
+    set buffer [[lindex $enable_loads 0] getInst]
+    lappend enable_path [[$buffer getMaster] getName]
+    set enable_loads [net_loads [[$buffer getFirstOutput] getNet]]
+}
+foreach iterm $enable_loads {
+    lappend enable_path "[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]"
+}
+result "seq_en path" $enable_path
+if {[llength $enable_loads] != 1 || ![string match ICG*/ENA [lindex $enable_path end]]} {
     fail "seq_en does not go straight to the root clock gate"
 }
 

@@ -24,6 +24,20 @@ for {set k 0} {$k < $scan_chain_count} {incr k} {
 set chains [stitch_scan_chains $in_ports $out_ports]
 report_scan_chains $chains $build/reports/scan_chains.rpt
 
+# Port buffers
+# Sign-off wants a buffer between every switching port and the registers
+# behind it. They go in ahead of the timing-driven pass, which places them.
+# seq_en keeps exactly its one port buffer in front of the root clock gate;
+# dont_touch on both of its nets stops later repairs from adding more.
+buffer_ports -inputs -outputs
+set enable_port [[ord::get_db_block] findBTerm seq_en]
+set enable_buffer [[lindex [[$enable_port getNet] getITerms] 0] getInst]
+if {![string match BUF* [[$enable_buffer getMaster] getName]]} {
+    error "seq_en has no port buffer"
+}
+set_dont_touch [get_nets -of_objects [get_ports seq_en]]
+set_dont_touch [get_nets [[[$enable_buffer getFirstOutput] getNet] getName]]
+
 # Timing-driven placement with the chains in
 global_placement -timing_driven -incremental -density $placement_density
 
