@@ -58,3 +58,33 @@ tree. Commits are those of the RTL and scripts that the run used.
      - n/a
      - 1,683 (own logic)
      - cf49421
+   * - Tile route 1a, scratch
+     - tile
+     - clock tree, hold repaired with BUFx2 alone
+     - +35.2
+     - 0
+     - +5.3
+     - n/a
+     - n/a
+     - 4,641
+     - cf49421, flow uncommitted
+   * - Tile route 1b, scratch
+     - tile
+     - fill, extracted wires, no port buffers
+     - +27.3
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 4,508
+     - cf49421, flow uncommitted
+   * - Tile route 1
+     - tile
+     - sign-off (fails on pending items)
+     - +40.2
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 4,590
+     - cf49421, flow uncommitted
