@@ -67,7 +67,7 @@ tree. Commits are those of the RTL and scripts that the run used.
      - n/a
      - n/a
      - 4,641
-     - cf49421, flow uncommitted
+     - 9b09938
    * - Tile route 1b, scratch
      - tile
      - fill, extracted wires, no port buffers
@@ -77,7 +77,7 @@ tree. Commits are those of the RTL and scripts that the run used.
      - 0
      - 0
      - 4,508
-     - cf49421, flow uncommitted
+     - 9b09938
    * - Tile route 1
      - tile
      - sign-off (fails on pending items)
@@ -87,4 +87,14 @@ tree. Commits are those of the RTL and scripts that the run used.
      - 0
      - 0
      - 4,590
-     - cf49421, flow uncommitted
+     - 9b09938
+   * - Top placement 2
+     - top
+     - global placement, scan stitched
+     - +76.2 (core_clk)
+     - 0
+     - +20.0 (ideal clocks)
+     - 0
+     - n/a
+     - 72,585 (with macros and tiles)
+     - 5528214
