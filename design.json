@@ -74,7 +74,7 @@
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=test_reset",
-      "+test=mbist +sram_stuck_macro=5 +sram_stuck_bit=77 +sram_stuck_value=1 +sram_stuck_from_ns=20000",
+      "+test=mbist +sram_stuck_macros=ff +sram_stuck_bit=77 +sram_stuck_value=1 +sram_stuck_from_ns=20000",
       "+test=ahb",
       "+test=faults",
       "+test=flush",

@@ -14,11 +14,7 @@ module fakeram_256x128 (
     real idle_from_ns;
     real idle_to_ns;
     int macro_index;
-    int stuck_macro;
-    int stuck_bit;
-    int stuck_value;
-    real stuck_from_ns;
-    bit stuck_here;
+    bit [7:0] stuck_set;
     string path;
 
     // Macro number from the instance path: the last number that follows "_" or
@@ -63,30 +59,34 @@ module fakeram_256x128 (
         void'($value$plusargs("sram_idle_from_ns=%f", idle_from_ns));
         void'($value$plusargs("sram_idle_to_ns=%f", idle_to_ns));
 
+        // Every model reads the same plusargs into the shared fault, which the
+        // testbench may change between memory tests.
         path = $sformatf("%m");
         macro_index = index_from_path(path);
-        stuck_macro = -1;
-        stuck_bit = 0;
-        stuck_value = 0;
-        stuck_from_ns = 0.0;
-        stuck_here = 0;
-        if ($value$plusargs("sram_stuck_macro=%d", stuck_macro)) begin
-            void'($value$plusargs("sram_stuck_bit=%d", stuck_bit));
-            void'($value$plusargs("sram_stuck_value=%d", stuck_value));
-            void'($value$plusargs("sram_stuck_from_ns=%f", stuck_from_ns));
-            if (macro_index == stuck_macro) begin
-                stuck_here = 1;
-                swd_ref_pkg::stuck_macro_found++;
-                $display("sram %s: bit %0d stuck at %0d from %0.1f ns", path, stuck_bit, stuck_value, stuck_from_ns);
+        if ($value$plusargs("sram_stuck_macros=%h", stuck_set)) begin
+            swd_ref_pkg::stuck_macros = stuck_set;
+            void'($value$plusargs("sram_stuck_bit=%d", swd_ref_pkg::stuck_bit));
+            void'($value$plusargs("sram_stuck_value=%d", swd_ref_pkg::stuck_value));
+            void'($value$plusargs("sram_stuck_from_ns=%f", swd_ref_pkg::stuck_from_ns));
+            if (macro_index >= 0 && macro_index < 8 && stuck_set[macro_index]) begin
+                swd_ref_pkg::stuck_macros_found[macro_index] = 1;
+                $display("sram %s: bit %0d stuck at %0d from %0.1f ns", path, swd_ref_pkg::stuck_bit,
+                         swd_ref_pkg::stuck_value, swd_ref_pkg::stuck_from_ns);
             end
         end
     end
 
+    // With stuck_last_words set, macro j shows the fault only in word
+    // stuck_last_word - j * stuck_word_step. Pointed at the last words that a
+    // memory test reads, the fail flags then rise one macro a compare.
     function automatic logic [127:0] read_word(logic [7:0] address);
         logic [127:0] word;
         word = memory[address];
-        if (stuck_here && $realtime >= stuck_from_ns) begin
-            word[stuck_bit] = stuck_value[0];
+        if (macro_index >= 0 && macro_index < 8 && swd_ref_pkg::stuck_macros[macro_index] &&
+            $realtime >= swd_ref_pkg::stuck_from_ns &&
+            (!swd_ref_pkg::stuck_last_words ||
+             address == 8'(swd_ref_pkg::stuck_last_word - macro_index * swd_ref_pkg::stuck_word_step))) begin
+            word[swd_ref_pkg::stuck_bit] = swd_ref_pkg::stuck_value;
         end
         return word;
     endfunction
@@ -98,6 +98,15 @@ module fakeram_256x128 (
         end
         if (ce_in === 1'b1) begin
             swd_ref_pkg::sram_accesses++;
+            swd_ref_pkg::last_access_ns = $realtime;
+            if (we_in !== 1'b1) begin
+                if ($realtime != swd_ref_pkg::last_read_ns) begin
+                    swd_ref_pkg::previous_read_ns = swd_ref_pkg::last_read_ns;
+                    swd_ref_pkg::previous_read_address = swd_ref_pkg::last_read_address;
+                end
+                swd_ref_pkg::last_read_ns = $realtime;
+                swd_ref_pkg::last_read_address = addr_in;
+            end
             if (idle_to_ns > idle_from_ns && $realtime >= idle_from_ns && $realtime < idle_to_ns) begin
                 $display("BENCH FAIL sram %s: chip enable at %0.3f ns inside the idle window", path, $realtime);
                 swd_ref_pkg::model_errors++;

@@ -35,7 +35,21 @@ package swd_ref_pkg;
     int model_errors = 0;
     bit checks_enabled = 0;
     longint sram_accesses = 0;
-    int stuck_macro_found = 0;
+    real last_access_ns = 0.0;
+    real last_read_ns = 0.0;
+    real previous_read_ns = 0.0;
+    int last_read_address = 0;
+    int previous_read_address = 0;
+
+    // stuck bit injected by the SRAM models
+    bit [7:0] stuck_macros = '0;
+    bit [7:0] stuck_macros_found = '0;
+    int stuck_bit = 0;
+    bit stuck_value = 0;
+    real stuck_from_ns = 0.0;
+    bit stuck_last_words = 0;
+    int stuck_last_word = 255;
+    int stuck_word_step = 1;
 
     function automatic int round_bit(int field, int x, int y);
         return 128 * (x / 2) + 32 * field + 16 * (x % 2) + y;

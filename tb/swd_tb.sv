@@ -131,6 +131,7 @@ module swd_tb;
     // clocks
     real core_period_ns = 1.176;
     bit test_clock_on = 1;
+    bit test_clock_by_hand = 0;
 
     initial begin
         void'($value$plusargs("period_ns=%f", core_period_ns));
@@ -150,12 +151,16 @@ module swd_tb;
         end
     end
 
-    // test_clk stops low while test_clock_on is clear
+    // test_clk stops low while test_clock_on is clear, and a task drives it
+    // while test_clock_by_hand is set
     initial begin
         test_clk = 0;
         #1.7;
         forever begin
             #5.0;
+            if (test_clock_by_hand) begin
+                continue;
+            end
             if (test_clk) begin
                 test_clk = 0;
             end else if (test_clock_on) begin
@@ -172,7 +177,8 @@ module swd_tb;
 
     always @(posedge core_clk) begin
         core_cycle++;
-        core_active_edge = (core_rst_n === 1'b1) && core_high_edges >= 2;
+        // nothing is judged before a reset has acted, since a netlist starts at random
+        core_active_edge = reset_acted && (core_rst_n === 1'b1) && core_high_edges >= 2;
         if (core_rst_n !== 1'b1) begin
             core_high_edges = 0;
             reset_acted = 1;
@@ -629,7 +635,7 @@ module swd_tb;
         end
 
         // output handshake
-        pf_taken = pf_valid_seen && (pf_ready === 1'b1);
+        pf_taken = reset_acted && pf_valid_seen && (pf_ready === 1'b1);
         if (pf_taken) begin
             sink_accept(pf_first_seen, pf_data_seen);
             due_cycles = 0;
@@ -1169,6 +1175,42 @@ module swd_tb;
         fail_flags = shifted[8:1];
     endtask
 
+    // MBIST_STATUS as it stood at sample_ns, from Run-Test/Idle. We give the edge
+    // that leaves Run-Test/Idle by hand at that time, because the first stage of
+    // the status synchronisers samples there and Capture-DR, two edges later,
+    // takes what it saw.
+    task automatic mbist_status_at(input real sample_ns, output bit done, output bit [7:0] fail_flags);
+        bit [63:0] shifted;
+        bit ignored;
+
+        test_clock_on = 0;
+        wait (test_clk === 1'b0);
+        test_clock_by_hand = 1;
+        test_tms = 1;
+        test_tdi = 0;
+        if ($realtime > sample_ns - 1.0) begin
+            fail($sformatf("MBIST status sample at %0.3f ns is already past", sample_ns));
+        end else begin
+            #(sample_ns - $realtime);
+        end
+        test_clk = 1;
+        #5.0;
+        test_clk = 0;
+        test_tms = 0;
+        #5.0;
+        test_clock_by_hand = 0;
+        test_clock_on = 1;
+
+        // the running clock takes Select-DR-Scan on to Capture-DR
+        @(posedge test_clk);
+        tap_step(0, 0, ignored);
+        tap_shift(9, 64'h0, shifted);
+        tap_step(1, 0, ignored);
+        tap_step(0, 0, ignored);
+        done = shifted[0];
+        fail_flags = shifted[8:1];
+    endtask
+
     task automatic mbist_run(bit run);
         bit [63:0] ignored;
         tap_instruction(IR_MBIST_CTRL);
@@ -1631,11 +1673,112 @@ module swd_tb;
         close_stream("test reset", -1);
     endtask
 
+    // first SRAM access of a memory test on a quiet unit
+    bit march_armed = 0;
+    longint march_accesses = 0;
+    real march_first_ns = 0.0;
+    int march_cycles = 0;
+
+    always @(negedge core_clk) begin
+        if (march_armed && swd_ref_pkg::sram_accesses != march_accesses) begin
+            march_first_ns = swd_ref_pkg::last_access_ns;
+            march_armed = 0;
+        end
+    end
+
+    task automatic march_watch();
+        march_accesses = swd_ref_pkg::sram_accesses;
+        march_first_ns = 0.0;
+        march_armed = 1;
+    endtask
+
+    // Reads MBIST_STATUS until done. A flag outside `expected` may never show,
+    // and done only with all of them.
+    task automatic mbist_wait_done(input bit [7:0] expected, input string what, output real fail_seen);
+        bit done;
+        bit [7:0] fail_flags;
+        bit reported;
+        int polls;
+
+        polls = 0;
+        reported = 0;
+        fail_seen = 0.0;
+        do begin
+            mbist_status(done, fail_flags);
+            polls++;
+            if (fail_flags != 0 && fail_seen == 0.0) begin
+                fail_seen = $realtime;
+            end
+            if (!reported && ((fail_flags & ~expected) != 0 || (done && fail_flags != expected))) begin
+                fail($sformatf("%s: MBIST done %b with fail flags %b, expected %b", what, done, fail_flags, expected));
+                reported = 1;
+            end
+            if (polls > 2000) begin
+                fail($sformatf("%s: MBIST never done", what));
+                break;
+            end
+        end while (!done);
+    endtask
+
+    task automatic mbist_stop(string what);
+        bit done;
+        bit [7:0] fail_flags;
+        mbist_run(0);
+        tap_instruction(IR_MBIST_STATUS);
+        mbist_status(done, fail_flags);
+        if (done || fail_flags != 0) begin
+            fail($sformatf("%s: MBIST done %b and fail flags %b after run fell", what, done, fail_flags));
+        end
+    endtask
+
+    // One memory test on a quiet unit with the fault in the last word that each
+    // of `macros` reads, and the status sampled `offset` cycles after the last
+    // read. The previous test gives the length of the march.
+    task automatic mbist_timed_pass(input bit [7:0] macros, input real offset, input string what,
+                                    output bit done, output bit [7:0] fail_flags);
+        real last_read;
+        real fail_seen;
+        int waited;
+
+        swd_ref_pkg::stuck_macros = '0;
+        swd_ref_pkg::stuck_value = 0;
+        swd_ref_pkg::stuck_last_words = 1;
+        march_watch();
+        mbist_run(1);
+        tap_instruction(IR_MBIST_STATUS);
+        waited = 0;
+        while (march_armed) begin
+            core_cycles(1);
+            waited++;
+            if (waited > MBIST_GAP) begin
+                fail($sformatf("%s: no SRAM access after run rose", what));
+                march_armed = 0;
+                return;
+            end
+        end
+        last_read = march_first_ns + march_cycles * core_period_ns;
+
+        // The same words were read for the background earlier in this pass, so
+        // the fault is armed only once the march is past those reads.
+        swd_ref_pkg::stuck_from_ns = march_first_ns + 0.9 * march_cycles * core_period_ns;
+        swd_ref_pkg::stuck_macros = macros;
+        mbist_status_at(last_read + offset * core_period_ns, done, fail_flags);
+        mbist_wait_done(macros, what, fail_seen);
+        if (swd_ref_pkg::last_read_ns < last_read - 0.01 || swd_ref_pkg::last_read_ns > last_read + 0.01) begin
+            fail($sformatf("%s: the last read came at %0.3f ns, the previous test puts it at %0.3f ns",
+                           what, swd_ref_pkg::last_read_ns, last_read));
+        end
+        mbist_stop(what);
+        swd_ref_pkg::stuck_macros = '0;
+        swd_ref_pkg::stuck_last_words = 0;
+    endtask
+
     task automatic run_mbist();
         bit [63:0] shifted;
         bit [3:0] captured;
         bit done;
         bit [7:0] fail_flags;
+        bit [7:0] stuck_set;
         bit [31:0] data;
         real started;
         real updated;
@@ -1644,9 +1787,8 @@ module swd_tb;
         real active_ns;
         real second_start;
         real fail_seen;
-        real stuck_from_ns;
-        int stuck_macro;
-        int polls;
+        real read_gap;
+        int compare_delay;
 
         traffic_source = new(64'd8, 10000);
 
@@ -1686,26 +1828,10 @@ module swd_tb;
             fail("STATUS does not show MBIST active");
         end
         tap_instruction(IR_MBIST_STATUS);
-        polls = 0;
-        do begin
-            mbist_status(done, fail_flags);
-            polls++;
-            if (polls > 2000) begin
-                fail("MBIST never done");
-                break;
-            end
-        end while (!done);
+        mbist_wait_done(8'h00, "good memories", fail_seen);
         first_pass_ns = $realtime - started;
         $display("MBIST done after %0.0f ns; input held off for up to %0d cycles so far", first_pass_ns, longest_low_run);
-        if (fail_flags != 0) begin
-            fail($sformatf("MBIST failed %b on good memories", fail_flags));
-        end
-        mbist_run(0);
-        tap_instruction(IR_MBIST_STATUS);
-        mbist_status(done, fail_flags);
-        if (done) begin
-            fail("MBIST done still set after run fell");
-        end
+        mbist_stop("good memories");
 
         // input resumes without the rounds that were in the buffer
         wait_sent(100000);
@@ -1731,54 +1857,80 @@ module swd_tb;
         end
 
         // second pass with a stuck bit appearing late in it
-        stuck_macro = -1;
-        stuck_from_ns = 0.0;
-        if (!$value$plusargs("sram_stuck_macro=%d", stuck_macro) ||
-            !$value$plusargs("sram_stuck_from_ns=%f", stuck_from_ns)) begin
-            fail("the mbist run needs +sram_stuck_macro and +sram_stuck_from_ns");
+        stuck_set = '0;
+        if (!$value$plusargs("sram_stuck_macros=%h", stuck_set) || stuck_set == 0 ||
+            !$test$plusargs("sram_stuck_from_ns=")) begin
+            fail("the mbist run needs +sram_stuck_macros and +sram_stuck_from_ns");
             return;
         end
-        if (swd_ref_pkg::stuck_macro_found != 1) begin
-            fail($sformatf("%0d memory models took the stuck bit of macro %0d",
-                           swd_ref_pkg::stuck_macro_found, stuck_macro));
+        if (swd_ref_pkg::stuck_macros_found != stuck_set) begin
+            fail($sformatf("memory models %b took the stuck bit of macros %b",
+                           swd_ref_pkg::stuck_macros_found, stuck_set));
             return;
         end
         // Start the second pass so that the fault appears in its last few percent,
         // where fail changes shortly before done.  The first pass gives the timing.
         latency_ns = (mbist_gap_end - mbist_gap_length * core_period_ns) - updated;
         active_ns = mbist_gap_length * core_period_ns;
-        second_start = stuck_from_ns - 0.8 * active_ns - latency_ns - (updated - started);
+        second_start = swd_ref_pkg::stuck_from_ns - 0.8 * active_ns - latency_ns - (updated - started);
         if ($realtime > second_start) begin
-            fail($sformatf("the stuck bit at %0.0f ns comes too early for a second pass", stuck_from_ns));
+            fail($sformatf("the stuck bit at %0.0f ns comes too early for a second pass", swd_ref_pkg::stuck_from_ns));
             return;
         end
         #(second_start - $realtime);
         watchdog_hold = 1;
-        started = $realtime;
+        march_watch();
         mbist_run(1);
         tap_instruction(IR_MBIST_STATUS);
-        polls = 0;
-        fail_seen = 0.0;
-        do begin
-            mbist_status(done, fail_flags);
-            if (fail_flags != 0 && fail_seen == 0.0) begin
-                fail_seen = $realtime;
-            end
-            polls++;
-            if (done && fail_flags == 0) begin
-                fail("MBIST done seen without its fail flag");
-            end
-            if (polls > 2000) begin
-                fail("second MBIST pass never done");
-                break;
-            end
-        end while (!done);
+        mbist_wait_done(stuck_set, "stuck macros", fail_seen);
         $display("second MBIST pass: fault from %0.0f ns, fail read at %0.0f ns, done at %0.0f ns",
-                 stuck_from_ns, fail_seen, $realtime);
-        if (fail_flags != 8'(1 << stuck_macro)) begin
-            fail($sformatf("MBIST fail flags %b with macro %0d stuck", fail_flags, stuck_macro));
+                 swd_ref_pkg::stuck_from_ns, fail_seen, $realtime);
+        mbist_stop("stuck macros");
+
+        // The march ends with reads of one word a cycle in order. The last eight
+        // of them locate the last compare for the tests below.
+        march_cycles = $rtoi((swd_ref_pkg::last_read_ns - march_first_ns) / core_period_ns + 0.5);
+        read_gap = (swd_ref_pkg::last_read_ns - swd_ref_pkg::previous_read_ns) / core_period_ns;
+        swd_ref_pkg::stuck_last_word = swd_ref_pkg::last_read_address;
+        swd_ref_pkg::stuck_word_step = swd_ref_pkg::last_read_address - swd_ref_pkg::previous_read_address;
+        $display("march of %0d cycles, last reads of words %0d and %0d %0.2f cycles apart", march_cycles,
+                 swd_ref_pkg::previous_read_address, swd_ref_pkg::last_read_address, read_gap);
+        if (march_first_ns == 0.0 || read_gap < 0.99 || read_gap > 1.01 ||
+            (swd_ref_pkg::stuck_word_step != 1 && swd_ref_pkg::stuck_word_step != -1)) begin
+            fail("the memory test does not end with one read a cycle in address order, so done cannot be timed");
+            watchdog_hold = 0;
+            return;
         end
-        mbist_run(0);
+
+        // Sampled half a cycle before the last read, the flags show how many cycles
+        // after its read a compare takes effect.
+        mbist_timed_pass(8'hFF, -0.5, "compare latency", done, fail_flags);
+        compare_delay = 0;
+        while (compare_delay < 8 && !fail_flags[compare_delay]) begin
+            compare_delay++;
+        end
+        if (done || compare_delay == 0 || compare_delay == 8 || fail_flags != (8'hFF << compare_delay)) begin
+            fail($sformatf("compare latency: MBIST done %b and fail flags %b half a cycle before the last read",
+                           done, fail_flags));
+            watchdog_hold = 0;
+            return;
+        end
+        compare_delay--;
+        $display("a compare sets its fail flag %0d cycle(s) after its read", compare_delay);
+
+        // done rises 4 cycles after the last compare, with every flag in place
+        mbist_timed_pass(8'hA5, compare_delay + 3.5, "done timing", done, fail_flags);
+        $display("3.5 cycles after the last compare: done %b, fail flags %b", done, fail_flags);
+        if (done || fail_flags != 8'hA5) begin
+            fail($sformatf("3.5 cycles after the last compare: MBIST done %b, fail flags %b, expected 0 and 10100101",
+                           done, fail_flags));
+        end
+        mbist_timed_pass(8'h5A, compare_delay + 4.5, "done timing", done, fail_flags);
+        $display("4.5 cycles after the last compare: done %b, fail flags %b", done, fail_flags);
+        if (!done || fail_flags != 8'h5A) begin
+            fail($sformatf("4.5 cycles after the last compare: MBIST done %b, fail flags %b, expected 1 and 01011010",
+                           done, fail_flags));
+        end
         watchdog_hold = 0;
     endtask
 
@@ -2001,9 +2153,10 @@ module swd_tb;
     endtask
 
     task automatic run_directed();
-        string cases [5];
+        string cases [6];
         cases = '{"tests/cases/u_cluster.txt", "tests/cases/cross_pair.txt", "tests/cases/long_chain.txt",
-                  "tests/cases/north_east_boundary.txt", "tests/cases/time_chain.txt"};
+                  "tests/cases/north_east_boundary.txt", "tests/cases/time_chain.txt",
+                  "tests/cases/boundary_ladders.txt"};
         foreach (cases[item]) begin
             play_case(cases[item], DIRECTED_GAP);
         end
