@@ -686,9 +686,11 @@ output is QN), swapped in after the floorplan and stitched in placement order.
 Each tile has four chains of 849, 849, 849 and 850 flops. At the top, chain k
 (0 to 3) runs through chain k of tiles 0 to 7 in order, so these chains hold
 6,792, 6,792, 6,792 and 6,800 flops and set the shift time, about 68 us a
-pattern at 100 MHz. Chains 4 and 5 hold the top's own flops, about 2,500 in
-all. A tile has one clock tree, so its chains need no lockup latch, and a hop
-from tile to tile is timed like a lane. The test access controller and the
+pattern at 100 MHz. Chain 4 holds the top's 55 fabric_clk flops and chain 5
+its 2,486 core_clk flops. A tile has one clock tree, so its own chains need no
+lockup latch. Each tile's root gate starts a tree of its own, so the top puts a
+lockup latch wherever a chain passes from one tile to the next (seven on each
+of chains 0 to 3). The test access controller and the
 reset synchronisers stay off the chains, because their flops clear
 asynchronously, and so does the first stage of every synchroniser.
 

@@ -33,6 +33,6 @@ set_false_path -hold -from [get_ports core_rst_n] ;# asynchronous assertion has 
 # fabric_rst_n reaches only the fabric reset synchroniser
 set_max_delay 1176 -ignore_clock_latency -from [get_ports fabric_rst_n]
 set_false_path -hold -from [get_ports fabric_rst_n] ;# asynchronous assertion has no hold
-# test_rst_n reaches only the test reset synchroniser
+# test_rst_n clears the test access controller directly, as TRST does
 set_max_delay 1176 -ignore_clock_latency -from [get_ports test_rst_n]
 set_false_path -hold -from [get_ports test_rst_n] ;# asynchronous assertion has no hold
