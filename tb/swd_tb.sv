@@ -673,8 +673,8 @@ module swd_tb;
             end
         end
 
-        cl_ready_seen = (cl_ready === 1'b1);
-        pf_valid_seen = (pf_valid === 1'b1);
+        cl_ready_seen = reset_acted && (cl_ready === 1'b1);
+        pf_valid_seen = reset_acted && (pf_valid === 1'b1);
         pf_first_seen = (pf_first === 1'b1);
         pf_data_seen = pf_data;
 
