@@ -194,7 +194,10 @@ proc instances_matching {patterns {exceptions {}}} {
     return $found
 }
 
-set regs_box [list 0 0 [expr {[lindex $tile_x 0] + $tile_width}] $sram_y]
+# The west fence ends a halo short of tile 0's packer output fence, since
+# fences must not overlap.
+set regs_east [expr {[lindex $tile_x 0] + $tile_width / 2 - $output_box_width / 2 - $macro_halo}]
+set regs_box [list 0 0 $regs_east $sram_y]
 set regs_members [unit_region test_and_registers $regs_box [instances_matching {u_regs.* u_tap.*} {u_regs.u_core.*}]]
 set sequencer_box [list [lindex $tile_x 3] [expr {$sram_y + $sram_height}] \
     [expr {[lindex $tile_x 4] + $tile_width}] $tile_y]

@@ -14,10 +14,12 @@ read_lef $platform/lef/fakeram_256x128.lef
 read_lef $tile_views/swd_tile.lef
 read_def $::env(DEF)
 
-# Supply straps, taps and endcaps would hide the cells.
+# Supply straps, signal wires, taps and endcaps would hide the cells.
 save_image -resolution 0.15 \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
+    -display_option {Nets/Signal false} \
+    -display_option {Nets/Clock false} \
     -display_option {Instances/Physical/* false} \
     -display_option {Misc/Regions false} \
     $::env(PICTURE)

@@ -46,3 +46,33 @@ set clock_layers M4-M7
 # Placement
 set place_density 0.55
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7*}
+
+# Scan
+set tile_chain_count 4
+set fabric_chain 4
+set core_chain 5
+set lockup_cell DLLx1_ASAP7_75t_R
+set scan_column_width 10.0
+
+# Timing libraries
+set liberty_releases {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib}
+
+# Clock tree
+set clock_wire_layer M5
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set sram_clock_buffer BUFx4_ASAP7_75t_L
+set sram_delay_buffer BUFx2_ASAP7_75t_L
+set sram_clock_advance 60.0
+set sram_clock_tolerance 25.0
+set sram_feed_reach 40.0
+set sram_delay_limit 8
+set sram_clock_rounds 16
+
+# Repair
+set setup_margin 10
+set hold_margin 10
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
+# Finish
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

@@ -1,0 +1,42 @@
+# Fill, last checks and hand-off netlist and DEF of the top
+
+source [file join [file dirname [info script]] corners.tcl]
+
+read_db $build/5_route.odb
+set ::clock_tree_built 1
+read_top_constraints
+read_shift_constraints
+
+# Fill
+# Plain fillers only, because decap cells placed after routing can break the
+# spacing to the wires above them.
+filler_placement $filler_cells
+global_connect
+
+# Checks
+check_placement
+check_power_grid -net VDD
+check_power_grid -net VSS
+check_antennas -report_file $build/reports/final_antennas.rpt
+drt::check_drc -output_file $build/reports/final_drc.rpt
+
+# Hand-off
+# The netlist leaves out taps and fill, which have no function.
+write_db $build/6_final.odb
+write_def $build/final.def
+set physical_cells {}
+foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+        if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+            lappend physical_cells [$master getName]
+        }
+    }
+}
+write_verilog -remove_cells $physical_cells $build/final.v
+
+# Timing on extracted wires
+# The kit has one set of extraction rules, so one file serves every scene.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/6_final.spef
+read_spef $build/6_final.spef
+report_stage final
