@@ -15,7 +15,7 @@ TOP_LAYOUT_SETUP = flow/swd_top/setup.tcl flow/swd_top/settings.tcl $(wildcard c
 TOP_FLOORPLAN_INPUTS = $(TOP_BUILD)/synth.v $(TILE_BUILD)/swd_tile.lef flow/swd_top/floorplan.tcl \
 	flow/swd_top/pdn.tcl flow/swd_top/bumps.tcl $(TOP_LAYOUT_SETUP)
 TOP_SCAN_INPUTS = $(TOP_BUILD)/1_floorplan.odb flow/swd_top/scan.tcl flow/common/scan.tcl $(TOP_LAYOUT_SETUP)
-TOP_PLACE_INPUTS = $(TOP_BUILD)/2_scan.odb flow/swd_top/place.tcl $(TOP_LAYOUT_SETUP)
+TOP_PLACE_INPUTS = $(TOP_BUILD)/2_scan.odb flow/swd_top/place.tcl flow/common/scan.tcl $(TOP_LAYOUT_SETUP)
 
 .PHONY: abstract-tile floorplan-top scan-top place-top image-top
 
@@ -66,3 +66,65 @@ $(TOP_BUILD)/3_place.png: $(TOP_BUILD)/3_place.odb flow/swd_top/picture.tcl
 place-top: $(TOP_BUILD)/3_place.odb $(TOP_BUILD)/3_place.png
 
 image-top: $(TOP_BUILD)/3_place.png
+
+# Clock tree, routing and finish, timed at the slow, typical and fast corners
+# with the tile's view of each. laypnr's tree builder spends skew on timing
+# unless -max_skew bounds it, and the port registers must stay within 5% of
+# the period of the mean clock arrival.
+TOP_CTS_ARGS = -max_skew 30
+
+TOP_TILE_VIEWS = $(TILE_BUILD)/swd_tile.lef $(TILE_BUILD)/swd_tile_slow.lib $(TILE_BUILD)/swd_tile_typical.lib \
+	$(TILE_BUILD)/swd_tile_fast.lib
+TOP_BACKEND_SETUP = flow/swd_top/corners.tcl flow/swd_top/settings.tcl $(wildcard constraints/swd_top/*.sdc) $(TOP_TILE_VIEWS)
+TOP_CTS_INPUTS = $(TOP_BUILD)/3_place.odb flow/swd_top/cts.tcl $(TOP_BACKEND_SETUP)
+TOP_ROUTE_INPUTS = $(TOP_BUILD)/4_cts.odb flow/swd_top/route.tcl $(TOP_BACKEND_SETUP)
+TOP_FINAL_INPUTS = $(TOP_BUILD)/5_route.odb flow/swd_top/finish.tcl $(TOP_BACKEND_SETUP)
+
+.PHONY: cts-top route-top final-top gds-top
+
+$(TOP_BUILD)/.cts.inputs: $(TOP_BUILD)/3_place.odb FORCE
+	$(call stamp,$@,$(TOP_CTS_INPUTS),CTS_ARGS=$(TOP_CTS_ARGS))
+
+$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/.cts.inputs
+	$(call run,CTS_ARGS="$(TOP_CTS_ARGS)" $(PNR_TOP) flow/swd_top/cts.tcl,$(TOP_BUILD)/logs/4_cts.log,$@)
+
+cts-top: $(TOP_BUILD)/4_cts.odb
+
+$(TOP_BUILD)/.route.inputs: $(TOP_BUILD)/4_cts.odb FORCE
+	$(call stamp,$@,$(TOP_ROUTE_INPUTS),)
+
+$(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/.route.inputs
+	$(call run,$(PNR_TOP) flow/swd_top/route.tcl,$(TOP_BUILD)/logs/5_route.log,$@)
+
+route-top: $(TOP_BUILD)/5_route.odb
+
+$(TOP_BUILD)/.final.inputs: $(TOP_BUILD)/5_route.odb FORCE
+	$(call stamp,$@,$(TOP_FINAL_INPUTS),)
+
+# The extracted wires are written last, so they stand for the stage.
+$(TOP_BUILD)/6_final.spef: $(TOP_BUILD)/.final.inputs
+	$(call run,$(PNR_TOP) flow/swd_top/finish.tcl,$(TOP_BUILD)/logs/6_final.log,$@)
+
+$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v: $(TOP_BUILD)/6_final.spef
+
+$(TOP_BUILD)/final.png: $(TOP_BUILD)/final.def flow/swd_top/picture.tcl
+	$(call run,QT_QPA_PLATFORM=offscreen DEF=$(TOP_BUILD)/final.def PICTURE=$@ BUILD=$(TOP_BUILD) TILE_VIEWS=$(TILE_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_splash -exit flow/swd_top/picture.tcl,$(TOP_BUILD)/logs/final_picture.log,$@)
+
+final-top: $(TOP_BUILD)/6_final.spef $(TOP_BUILD)/final.png
+
+# GDS: the routed DEF streamed by KLayout with the kit's cell layouts and the
+# tile's own GDS. The platform ships no layout of the SRAM, so its cell stays
+# empty unless one appears there.
+TOP_GDS_FLAVOURS = L R
+TOP_SRAM_GDS = $(wildcard $(PLATFORM_DIR)/gds/fakeram_256x128.gds)
+TOP_GDS_INPUTS = $(TOP_BUILD)/final.def flow/common/gds_merge.py $(TILE_BUILD)/final.gds $(TILE_BUILD)/swd_tile.lef
+
+$(TOP_BUILD)/final.gds: $(TOP_GDS_INPUTS)
+	$(call run,$(PYTHON_EXE) flow/common/gds_merge.py --def $(TOP_BUILD)/final.def \
+		--tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+		$(foreach vt,$(TOP_GDS_FLAVOURS),--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef \
+		--gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+		--lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(if $(TOP_SRAM_GDS),--gds $(TOP_SRAM_GDS),--allow-empty fakeram_256x128) \
+		--lef $(TILE_BUILD)/swd_tile.lef --gds $(TILE_BUILD)/final.gds --output $@,$(TOP_BUILD)/logs/final_gds.log,$@)
+
+gds-top: $(TOP_BUILD)/final.gds
