@@ -98,3 +98,13 @@ tree. Commits are those of the RTL and scripts that the run used.
      - n/a
      - 72,585 (with macros and tiles)
      - 5528214
+   * - Top route 1
+     - top
+     - sign-off (fails on pending items)
+     - +126.9
+     - 0
+     - +9.0 (FF)
+     - 0
+     - 0
+     - 2,161 (own cells)
+     - c319dd5
