@@ -102,13 +102,25 @@ from = ["u_regs.u_core.snapshot_*"]
 reason = "counter snapshot held from its acknowledge until the next request"
 
 [[crossing]]
+scheme = "static"
+from = ["scan_in"]
+modes = ["func"]
+reason = "scan data from the tester, read by the tiles' scan multiplexers only while scan_en is high; functional mode holds scan_en low"
+
+[[crossing]]
+scheme = "other"
+from = ["test_rst_n"]
+modes = ["func"]
+reason = "test_rst_n is the test access controller's TRST: it clears the controller asynchronously, as IEEE 1149.1 defines, and reaches no other register. The tester releases it away from a rising test_clk edge or with test_clk stopped; the bench's test-reset runs do both and read IDCODE in the first cycle after"
+
+[[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "fabric_rst_n", "test_rst_n"]
+from = ["core_rst_n", "fabric_rst_n"]
 modes = ["func"]
 reason = "asynchronous resets, each released through its own reset synchroniser"
 
 [[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "fabric_rst_n", "test_rst_n"]
+from = ["core_rst_n", "fabric_rst_n"]
 modes = ["shift"]
 reason = "the reset synchronisers are off the scan chains, so shift keeps the functional structure"
