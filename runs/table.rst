@@ -108,3 +108,23 @@ tree. Commits are those of the RTL and scripts that the run used.
      - 0
      - 2,161 (own cells)
      - c319dd5
+   * - Tile route 2
+     - tile
+     - sign-off, SIGNOFF PASS
+     - +46.2
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 4,542
+     - ea80070
+   * - Top route 2
+     - top
+     - GDS; structure, crossings and placement checks only
+     - +178.2 (flow's report)
+     - 0
+     - +7.9 (FF, flow's report)
+     - 0
+     - 0
+     - 2,022 (own cells)
+     - ea80070

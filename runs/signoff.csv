@@ -1,0 +1,19 @@
+name,figure,value
+swd_tile,bench_idle_from_ns,5000
+swd_tile,bench_idle_to_ns,15000
+swd_tile,bench_round_cycles,64
+swd_tile,bench_sram_accesses_per_kcycle,31
+swd_tile,bench_steady_from_ns,3343
+swd_tile,bench_steady_to_ns,24046
+swd_tile,cell_area_um2,4541.96
+swd_tile,core_area_um2,6986.33
+swd_tile,die_area_um2,7412.18
+swd_tile,excepted_endpoints,0
+swd_tile,exceptions,4
+swd_tile,hold_slack_ns,0.004799
+swd_tile,period_ns,1.176
+swd_tile,power_mw,3.2801
+swd_tile,setup_slack_ns,0.046187
+swd_tile,synth_cells,31961
+swd_tile,timed_endpoints,16004
+swd_tile,wire_length_um,222869
