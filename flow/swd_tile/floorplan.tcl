@@ -50,13 +50,11 @@ set margin_y [expr {$core_margin_rows * $row_height}]
 # The top is 1.6:1 with the tiles in one row: 40 um of margins, eight tiles and
 # seven 10 um channels across, and the tile plus 166 um of channel, SRAM band
 # and south band up. So the die height is 5 W - 97.25 for a die width W, and
-# the core area fixes W through a quadratic.
-set core_area [expr {$cell_area / $target_utilization}]
-set b [expr {97.25 + 2 * $margin_y + 10 * $margin_x}]
-set c [expr {2 * $margin_x * (97.25 + 2 * $margin_y) - $core_area}]
-set die_width [expr {($b + sqrt($b * $b - 20 * $c)) / 10}]
-set core_sites [expr {round(($die_width - 2 * $margin_x) / $site_width)}]
-set core_rows [expr {round($core_area / ($core_sites * $site_width) / $row_height)}]
+# the core area fixes W through a quadratic. The outline was fixed at RTL
+# freeze from the synthesised cell area then (3,915.5 um2 at 56%), so that the
+# top's floorplan no longer moves with the netlist.
+set core_sites 876
+set core_rows 547
 set core_width [expr {$core_sites * $site_width}]
 set core_height [expr {$core_rows * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
