@@ -16,8 +16,12 @@ comma := ,
 include tools/tools.mk
 -include tools/pnr_tile.mk
 -include tools/pnr_top.mk
+-include tools/scan_sim.mk
+-include tools/reset_sim.mk
+-include tools/checks.mk
+-include tools/power.mk
 
-.PHONY: ci ci-flow bench mutants synth-tile synth-top equiv-tile prove-synth-tile early-tile early-top FORCE
+.PHONY: ci ci-flow bench mutants coverage signoff signoff-tile signoff-top layout-tile layout-top handoff synth-tile synth-top equiv-tile prove-synth-tile early-tile early-top FORCE
 FORCE:
 
 # $(call stamp,FILE,INPUTS,SETTINGS) rewrites FILE only when the inputs' contents or
@@ -149,10 +153,16 @@ mutants:
 	$(call run,$(SIGNOFF) run signoff/swd_tile.toml --only mutants -j $(SIGNOFF_JOBS) --out build/ci/mutants_tile,build/ci/logs/mutants_tile.log,)
 	@tail -1 build/ci/logs/mutants_tile.log
 
+coverage:
+	$(call run,$(SIGNOFF) run signoff/swd_top.toml --only coverage -j $(SIGNOFF_JOBS) --out build/ci/coverage_top,build/ci/logs/coverage_top.log,)
+	@tail -1 build/ci/logs/coverage_top.log
+	$(call run,$(SIGNOFF) run signoff/swd_tile.toml --only coverage -j $(SIGNOFF_JOBS) --out build/ci/coverage_tile,build/ci/logs/coverage_tile.log,)
+	@tail -1 build/ci/logs/coverage_tile.log
+
 ci-flow: synth-tile place-tile check-floorplan-tile equiv-tile early-tile synth-top early-top
 
 # Every step runs even when an earlier one fails; the last line counts them.
-CI_STEPS = bench mutants synth-tile place-tile check-floorplan-tile equiv-tile early-tile synth-top early-top
+CI_STEPS = bench mutants coverage synth-tile place-tile check-floorplan-tile equiv-tile early-tile synth-top early-top
 
 ci:
 	@passed=0; failed=0; \
@@ -163,3 +173,55 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Full build and sign-off of every level, outside CI. The tile is finished first
+# and its final views written, so that the top's synthesis and layout read
+# them; each level then gets its whole sign-off run, and the project's own
+# checks follow.
+layout-tile:
+	$(MAKE) --no-print-directory views-tile gds-tile final-tile
+
+layout-top:
+	$(MAKE) --no-print-directory final-top gds-top
+
+signoff-tile:
+	$(call run,$(SIGNOFF) run signoff/swd_tile.toml -j $(SIGNOFF_JOBS) --record,build/signoff/logs/swd_tile.log,)
+	@tail -1 build/signoff/logs/swd_tile.log
+
+signoff-top:
+	$(call run,$(SIGNOFF) run signoff/swd_top.toml -j $(SIGNOFF_JOBS) --record,build/signoff/logs/swd_top.log,)
+	@tail -1 build/signoff/logs/swd_top.log
+
+OWN_CHECKS = scan-sim-tile scan-sim-top reset-sim-rtl reset-sim-top flat-timing metrics power-ratios
+SIGNOFF_STEPS = signoff-tile signoff-top $(OWN_CHECKS)
+
+signoff:
+	$(MAKE) --no-print-directory layout-tile
+	$(MAKE) --no-print-directory layout-top
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	    echo "== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Hand-off views of both levels: GDS, abstract, Liberty by corner, netlists,
+# extracted wires and the constraints by mode
+HANDOFF = build/handoff
+
+handoff:
+	@test -f $(TILE_BUILD)/views.done -a -f $(TILE_BUILD)/final.gds -a -f $(TOP_BUILD)/final.gds || \
+	    { echo "handoff: run make layout-tile layout-top first" >&2; exit 1; }
+	@rm -rf $(HANDOFF)
+	@mkdir -p $(HANDOFF)/swd_tile $(HANDOFF)/swd_top
+	cp $(TILE_BUILD)/final.gds $(TILE_BUILD)/final.def $(TILE_BUILD)/final.v $(TILE_BUILD)/6_final.spef \
+	    $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/swd_tile.lef $(TILE_BUILD)/swd_tile_*.lib $(HANDOFF)/swd_tile/
+	cp $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/6_final.spef \
+	    $(TOP_BUILD)/6_final.odb $(HANDOFF)/swd_top/
+	$(call inline_sdc,constraints/swd_tile/func.sdc,$(HANDOFF)/swd_tile/func.sdc)
+	$(call inline_sdc,constraints/swd_tile/shift.sdc,$(HANDOFF)/swd_tile/shift.sdc)
+	$(call inline_sdc,constraints/swd_top/func.sdc,$(HANDOFF)/swd_top/func.sdc)
+	$(call inline_sdc,constraints/swd_top/shift.sdc,$(HANDOFF)/swd_top/shift.sdc)
+	@ls -R $(HANDOFF)
