@@ -60,7 +60,9 @@ column names the check that now covers the fix.
      - serious
      - seq_en resets to 1 and stays 1 for 5 cycles after the reset is
        released.
-     - core_reset. The netlist from random starting states: not run yet.
+     - core_reset; the bench's runs on the synthesised and routed netlists
+       from three random starting states and from all ones (sign-off run
+       "Top route 2")
    * - R6
      - The east boundary is disabled during GROW after node (15, 3) has taken
        label 0, so the cluster keeps the boundary label and PEEL flips a
@@ -81,8 +83,8 @@ column names the check that now covers the fix.
        test_rst_n with no synchroniser and stays off the chains. MBIST runs
        only with cl_ready low and the sequencer idle, and empties the buffer
        afterwards.
-     - test_reset, mbist. The netlist from random starting states: not run
-       yet.
+     - test_reset, mbist; the netlists from random starting states (sign-off
+       run "Top route 2"); the four-state reset simulation
    * - R8
      - An AHB counter read that starts in the two or three fabric cycles after
        core_rst_n falls passes the reset check, waits for an acknowledge that
@@ -107,7 +109,8 @@ column names the check that now covers the fix.
        is 15%) and quarter load exactly 40%.
      - serious
      - Every top register group is clock gated on its load enable.
-     - power script on the idle, quarter and workload runs: not run yet
+     - power ratios of the idle, quarter and workload runs on the routed
+       netlists (run record "Own checks 1")
    * - R11
      - If the write pointer advances on the handshake, beat 3 is written to
        macros 6 and 7 on the edge at which a prefetch reads them.
@@ -141,7 +144,8 @@ column names the check that now covers the fix.
      - minor
      - Figure corrected. The SRAM clocks are taken early for hold, and the
        path is estimated to close with about 500 ps spare.
-     - placed slow-corner timing of the top (beat register to the SRAMs)
+     - placed slow-corner timing of the top (beat register to the SRAMs),
+       the top's sign-off timing and flat timing (run record "Own checks 1")
    * - F1
      - A flush with rounds still in the buffer (rounds 0 to 3 in the window,
        4 to 6 buffered) cut the stream in the wrong place.
