@@ -196,10 +196,18 @@ report_scan_chains [list $chains($fabric_chain) $chains($core_chain)] $build/rep
 # it. They go in ahead of the timing-driven pass, which places them.
 buffer_ports -inputs -outputs
 
-# Later repairs keep each port net as one port and its buffer. Without this,
-# setup repair after the clock tree moved four of the test access
+# Later repairs keep each buffered port net as one port and its buffer.
+# Without this, setup repair after the clock tree moved four of the test access
 # controller's reset pins from the buffer's output onto test_rst_n itself.
-set_dont_touch [get_nets -of_objects [concat [all_inputs -no_clocks] [all_outputs]]]
+# Ports under case analysis get no port buffer and stay free for repair, since
+# test_mode fans out to the root clock muxes and every tile.
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    set net [get_nets -of_objects $port]
+    set loads [get_pins -quiet -of_objects $net]
+    if {[llength $loads] == 1 && [string match BUF* [get_property [get_cells -of_objects $loads] ref_name]]} {
+        set_dont_touch $net
+    }
+}
 
 # Timing-driven placement with the chains in
 global_placement -timing_driven -routability_driven -incremental -density $place_density
