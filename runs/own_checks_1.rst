@@ -126,3 +126,12 @@ power ratios             the workload dump given as the idle one, SRAM
                          renamed (88% of pins annotated), a dump cut in half
                          and a loaded net removed from the SPEF: each FAIL
 =======================  ===================================================
+
+Repeated on top route 4
+-----------------------
+
+All five checks were run again on top route 4 (commit f16cbc1) and passed.
+Flat timing read the same setup (+27.3 ps) and fast-corner hold +9.3 ps; the
+unit counts 305,443 cells, none SLVT; idle standard-cell power is 3.75% and
+quarter-load power 27.34% of full load (29.67 mW). The top's scan chains and
+reset behaviour are unchanged.

@@ -17,3 +17,22 @@ swd_tile,setup_slack_ns,0.046187
 swd_tile,synth_cells,31961
 swd_tile,timed_endpoints,16004
 swd_tile,wire_length_um,222869
+swd_top,bench_idle_from_ns,5000
+swd_top,bench_idle_to_ns,15000
+swd_top,bench_round_cycles,64
+swd_top,bench_sram_accesses_per_kcycle,31
+swd_top,bench_steady_from_ns,3343
+swd_top,bench_steady_to_ns,24046
+swd_top,cell_area_um2,2151.28
+swd_top,core_area_um2,79452
+swd_top,die_area_um2,161928
+swd_top,excepted_endpoints,330
+swd_top,exceptions,40
+swd_top,hold_slack_ns,0.007286
+swd_top,max_delays_ns,6.176
+swd_top,period_ns,1.176
+swd_top,power_mw,47.074
+swd_top,setup_slack_ns,0.147093
+swd_top,synth_cells,6493
+swd_top,timed_endpoints,30746
+swd_top,wire_length_um,519089

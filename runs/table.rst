@@ -120,11 +120,41 @@ tree. Commits are those of the RTL and scripts that the run used.
      - ea80070
    * - Top route 2
      - top
-     - GDS; structure, crossings and placement checks only
-     - +178.2 (flow's report)
+     - sign-off (fails on the test_rst_n port buffer)
+     - +175.7
      - 0
-     - +7.9 (FF, flow's report)
+     - +7.5
      - 0
      - 0
-     - 2,022 (own cells)
+     - 2,072 (own cells)
      - ea80070
+   * - Top route 3
+     - top
+     - sign-off stopped at its electrical failure (test_mode slew)
+     - +160.9 (flow's report)
+     - 0
+     - +9.2 (FF, flow's report)
+     - 0
+     - 0
+     - 2,151 (own cells)
+     - de4cab5
+   * - Own checks 1
+     - unit
+     - scan shift, reset, flat timing, metrics, power ratios: all pass
+     - +27.3 (flat)
+     - 0
+     - +9.2 (flat, FF)
+     - n/a
+     - n/a
+     - n/a
+     - 1dd3453
+   * - Top route 4
+     - top
+     - sign-off, SIGNOFF PASS
+     - +147.1
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 2,151 (own cells)
+     - f16cbc1
