@@ -21,3 +21,7 @@ top_supply_layer = "M6"
 
 [limits]
 ir_drop_pct = 0.8                   # the tile's share of 3% at 1.25 x full load, stated at 1 x
+
+[[goal]]
+figure = "die_area_um2"             # outline fixed at RTL freeze: 49.464 x 149.850 um, from 56% utilization
+max = 7413

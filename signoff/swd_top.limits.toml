@@ -55,3 +55,7 @@ ir_drop_pct = 1.6                   # the top's share of 3% at 1.25 x full load,
 [[goal]]
 figure = "bench_round_cycles"       # FIGURE round_cycles from the workload run
 max = 64
+
+[[goal]]
+figure = "die_area_um2"             # outline fixed at RTL freeze: 509.112 x 318.060 um at 1.6 : 1
+max = 161929
