@@ -2,9 +2,11 @@
 Sicily-SWD design review
 ========================
 
-The plan was reviewed by people who had no part in it, and each fault below
-was shown with a concrete failing case before the plan was fixed. The last
-column names the check that now covers the fix.
+Before any design work the plan was checked in independent passes that were
+given only the requirements and the plan. Each pass worked concrete cases
+through it (ordinary operation, limits, errors and mode changes, and the
+budgets), and each fault below was shown with a failing case before the plan
+was fixed. The last column names the check that now covers the fix.
 
 .. list-table::
    :header-rows: 1

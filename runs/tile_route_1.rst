@@ -8,8 +8,8 @@ and the fast corner together, in the two flavours that synthesis used (LVT and R
 and estimates clock wires on M5. The tree hangs below the root clock gate beside the
 ``clk`` pin and is built of LVT buffers from ``BUFx4`` to ``BUFx12``, with its skew bounded
 at 20 ps. Setup is repaired at SS and hold at SS and FF with 5 ps of margin, once on the
-built tree and once on the global routes. The router then ran on M2 to M6. The laypnr
-lines quoted below are kept in ``tools/log_excerpts/tile_route_1.txt``.
+built tree and once on the global routes. The router then ran on M2 to M6. The log lines
+quoted below are kept in ``tools/log_excerpts/tile_route_1.txt``.
 
 Hold at the input ports
 -----------------------
