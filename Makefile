@@ -20,6 +20,7 @@ include tools/tools.mk
 -include tools/reset_sim.mk
 -include tools/checks.mk
 -include tools/power.mk
+-include tools/handoff.mk
 
 .PHONY: ci ci-flow bench mutants coverage signoff signoff-tile signoff-top layout-tile layout-top handoff synth-tile synth-top equiv-tile prove-synth-tile early-tile early-top FORCE
 FORCE:
@@ -184,12 +185,16 @@ layout-tile:
 layout-top:
 	$(MAKE) --no-print-directory final-top gds-top
 
+# Every whole run is recorded in runs/signoff.csv. A release run applies the
+# release bars as well: make signoff SIGNOFF_FLAGS="--record --release"
+SIGNOFF_FLAGS ?= --record
+
 signoff-tile:
-	$(call run,$(SIGNOFF) run signoff/swd_tile.toml -j $(SIGNOFF_JOBS) --record,build/signoff/logs/swd_tile.log,)
+	$(call run,$(SIGNOFF) run signoff/swd_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS),build/signoff/logs/swd_tile.log,)
 	@tail -1 build/signoff/logs/swd_tile.log
 
 signoff-top:
-	$(call run,$(SIGNOFF) run signoff/swd_top.toml -j $(SIGNOFF_JOBS) --record,build/signoff/logs/swd_top.log,)
+	$(call run,$(SIGNOFF) run signoff/swd_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS),build/signoff/logs/swd_top.log,)
 	@tail -1 build/signoff/logs/swd_top.log
 
 OWN_CHECKS = scan-sim-tile scan-sim-top reset-sim-rtl reset-sim-top flat-timing metrics power-ratios
@@ -209,19 +214,5 @@ signoff:
 
 # Hand-off views of both levels: GDS, abstract, Liberty by corner, netlists,
 # extracted wires and the constraints by mode
-HANDOFF = build/handoff
-
 handoff:
-	@test -f $(TILE_BUILD)/views.done -a -f $(TILE_BUILD)/final.gds -a -f $(TOP_BUILD)/final.gds || \
-	    { echo "handoff: run make layout-tile layout-top first" >&2; exit 1; }
-	@rm -rf $(HANDOFF)
-	@mkdir -p $(HANDOFF)/swd_tile $(HANDOFF)/swd_top
-	cp $(TILE_BUILD)/final.gds $(TILE_BUILD)/final.def $(TILE_BUILD)/final.v $(TILE_BUILD)/6_final.spef \
-	    $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/swd_tile.lef $(TILE_BUILD)/swd_tile_*.lib $(HANDOFF)/swd_tile/
-	cp $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/6_final.spef \
-	    $(TOP_BUILD)/6_final.odb $(HANDOFF)/swd_top/
-	$(call inline_sdc,constraints/swd_tile/func.sdc,$(HANDOFF)/swd_tile/func.sdc)
-	$(call inline_sdc,constraints/swd_tile/shift.sdc,$(HANDOFF)/swd_tile/shift.sdc)
-	$(call inline_sdc,constraints/swd_top/func.sdc,$(HANDOFF)/swd_top/func.sdc)
-	$(call inline_sdc,constraints/swd_top/shift.sdc,$(HANDOFF)/swd_top/shift.sdc)
-	@ls -R $(HANDOFF)
+	$(MAKE) --no-print-directory handoff-views handoff-manifest handoff-check
