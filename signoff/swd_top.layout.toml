@@ -579,9 +579,9 @@ sources.VSS = [
 [[allow]]
 what = "latch"
 names = ["lockup_chain*"]
-reason = "lockup latches between the tiles on scan chains 0 to 3, open while the core clock is low"
+reason = "lockup latches wherever a scan chain passes from one clock tree to the next (tile to tile, top to tile, fabric_clk to core_clk), each open while its launching clock is low"
 
 [[inserted]]
 hold = { "swd_tile/scan_in" = 0 }
 stage = "layout"
-reason = "a lockup latch now stands between each tile's scan_out and the next tile's scan_in, which the tiles read only while scan_en is high"
+reason = "the layout takes the tile chains apart and joins them again through lockup latches and the top's own flops, so each tile's scan_in is driven from elsewhere than in the RTL; the tiles read it only while scan_en is high"

@@ -62,7 +62,7 @@ output_ns = [0.0, 2.0]
 hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched by placement; the RTL ties scan_out low"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched by placement, so scan_out is not the RTL's, which ties scan_out[5:4] low and joins the tiles' chains in a row"
 
 # Crossings between core_clk, fabric_clk and test_clk, bounded in
 # constraints/swd_top/crossings.sdc

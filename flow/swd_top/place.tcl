@@ -85,35 +85,54 @@ proc loop_order {flops} {
     return $order
 }
 
-# Joins the flops in order from an input port to an output port; the output
-# leaves its tie cell.
-proc stitch_chain {in_port out_port flops} {
-    set in_bterm [$::block findBTerm $in_port]
-    set net [$in_bterm getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create $::block $in_port]
-        $in_bterm connect $net
+# Tile chain lengths, as the tile's placement reported them
+set tile_chain_report $tile_views/reports/scan_chains.rpt
+if {![file exists $tile_chain_report]} {
+    error "$tile_chain_report is missing, and the chains are balanced on it"
+}
+set tile_lengths {}
+set channel [open $tile_chain_report]
+foreach line [split [read $channel] "\n"] {
+    if {[regexp {^(\d+)\s+(\d+)\s} $line - k length]} {
+        dict set tile_lengths $k $length
     }
-    foreach flop $flops {
-        [$flop findITerm SI] connect $net
-        set net [scan_pin_net $flop QN]
+}
+close $channel
+if {[dict size $tile_lengths] != $tile_chain_count} {
+    error "$tile_chain_report lists [dict size $tile_lengths] chains, $tile_chain_count expected"
+}
+
+# Tile chains apart
+# The RTL joins chain k of every tile in a row. Each tile chain becomes a
+# segment of its own, and the ports and tiles are joined again below.
+foreach tile $tiles {
+    for {set k 0} {$k < $tile_chain_count} {incr k} {
+        foreach pin [list "scan_in\[$k\]" "scan_out\[$k\]"] {
+            set iterm [$tile findITerm $pin]
+            set net [$iterm getNet]
+            if {$net ne "NULL"} {
+                $iterm disconnect
+            }
+        }
     }
-    set out_bterm [$::block findBTerm $out_port]
+}
+for {set k 0} {$k < $scan_chain_count} {incr k} {
+    set out_bterm [$block findBTerm "scan_out\[$k\]"]
     set old_net [$out_bterm getNet]
     if {$old_net ne "NULL"} {
         $out_bterm disconnect
         remove_dead_drivers $old_net
     }
-    $out_bterm connect $net
-    return [lmap flop $flops {$flop getName}]
+}
+foreach net [$block getNets] {
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+    }
 }
 
-# Top scan chains
-# The top's flops are split by clock tree, so neither chain changes tree and
-# neither needs a lockup latch. A mixed chain would carry a path from
-# fabric_clk to core_clk that functional timing sees as a crossing.
-set chain_flops($fabric_chain) {}
-set chain_flops($core_chain) {}
+# Top flops by clock tree
+set fabric_flops {}
+set core_flops {}
 foreach inst [$block getInsts] {
     set scan_input [$inst findITerm SI]
     if {$scan_input eq "NULL" || [$scan_input getNet] ne "NULL"} {
@@ -121,75 +140,175 @@ foreach inst [$block getInsts] {
     }
     set root [clock_root [$inst findITerm CLK]]
     if {$root eq $core_root} {
-        lappend chain_flops($core_chain) $inst
+        lappend core_flops $inst
     } elseif {$root eq $fabric_root} {
-        lappend chain_flops($fabric_chain) $inst
+        lappend fabric_flops $inst
     } else {
         error "scan flop [$inst getName] is clocked by [$root getName], which is neither the core nor the fabric tree"
     }
 }
-foreach k [list $fabric_chain $core_chain] {
-    set chains($k) [stitch_chain "scan_in\[$k\]" "scan_out\[$k\]" [loop_order $chain_flops($k)]]
+
+# Chain plan
+# The 32 tile chains are dealt out in tile order, five to each of the first
+# chains and six to the last two, and the top's own flops fill the chains
+# with five up to the mean. The fabric_clk flops start chain 0, next to
+# their west-edge logic.
+set segments {}
+foreach tile $tiles {
+    for {set k 0} {$k < $tile_chain_count} {incr k} {
+        lappend segments [list $tile $k [dict get $tile_lengths $k]]
+    }
+}
+set six_segment_chains [expr {[llength $segments] - 5 * $scan_chain_count}]
+set short_chains [expr {$scan_chain_count - $six_segment_chains}]
+if {$six_segment_chains < 0 || $short_chains <= 0} {
+    error "[llength $segments] tile chains do not deal out five or six to each of $scan_chain_count chains"
+}
+set next 0
+set short_length 0
+for {set c 0} {$c < $scan_chain_count} {incr c} {
+    set count [expr {$c < $short_chains ? 5 : 6}]
+    set chain_segments($c) [lrange $segments $next [expr {$next + $count - 1}]]
+    incr next $count
+    set chain_tile_length($c) 0
+    foreach segment $chain_segments($c) {
+        incr chain_tile_length($c) [lindex $segment 2]
+    }
+    if {$c < $short_chains} {
+        incr short_length $chain_tile_length($c)
+    }
+}
+set short_target [expr {double($short_length + [llength $core_flops] + [llength $fabric_flops]) / $short_chains}]
+
+# Core flops in stripes of x, one stripe a short chain
+set keyed {}
+foreach flop $core_flops {
+    set box [$flop getBBox]
+    lappend keyed [list [expr {[$box xMin] + [$box xMax]}] $flop]
+}
+set core_by_x [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
+set taken 0
+for {set c 0} {$c < $scan_chain_count} {incr c} {
+    set chain_fabric($c) [expr {$c == 0 ? $fabric_flops : {}}]
+    set chain_core($c) {}
+    if {$c >= $short_chains} {
+        continue
+    }
+    if {$c == $short_chains - 1} {
+        set count [expr {[llength $core_by_x] - $taken}]
+    } else {
+        set count [expr {round(($c + 1) * $short_target) - round($c * $short_target) \
+            - $chain_tile_length($c) - [llength $chain_fabric($c)]}]
+    }
+    if {$count < 0} {
+        error "chain $c is longer than the mean without the top's flops"
+    }
+    set chain_core($c) [lrange $core_by_x $taken [expr {$taken + $count - 1}]]
+    incr taken $count
 }
 
-# Lockup latches between tiles
-# Chain k runs from tile j-1 to tile j through a latch that is open while the
-# core clock is low, so a tile's first flop always sees data that changed half
-# a cycle before its edge, whatever the skew between the two tiles. The latch
-# stands in the sequencer channel between the two tiles' scan pins.
+# Chain elements
+# Each element is its input pin, its output pin and the tree that clocks it.
+# A lockup latch, open while its launching clock is low, goes in wherever the
+# tree changes, so the next flop sees data that changed half a cycle before
+# its edge, whatever the skew between the trees.
 set lockup_master [[ord::get_db] findMaster $lockup_cell]
 set lockup_latches {}
-for {set k 0} {$k < $tile_chain_count} {incr k} {
-    for {set j 1} {$j < 8} {incr j} {
-        set tile [lindex $tiles $j]
-        set load [$tile findITerm "scan_in\[$k\]"]
-        set net [$load getNet]
-        set source [[lindex $tiles [expr {$j - 1}]] findITerm "scan_out\[$k\]"]
-        if {$net eq "NULL" || [$source getNet] ne $net} {
-            error "[$tile getName] scan_in\[$k\] is not joined to the scan_out of the tile before it"
-        }
-        set latch [odb::dbInst_create $block $lockup_master "lockup_chain${k}_tile${j}"]
-        [$latch findITerm D] connect $net
-        $load disconnect
-        set latched [odb::dbNet_create $block "lockup_chain${k}_tile${j}_q"]
-        [$latch findITerm Q] connect $latched
-        $load connect $latched
-        [$latch findITerm CLK] connect $core_root
-        lassign [$source getAvgXY] - x_from y_from
-        lassign [$load getAvgXY] - x_to y_to
-        $latch setLocation [expr {($x_from + $x_to) / 2}] [expr {min($y_from, $y_to) - round(3.0 * $dbu)}]
-        $latch setPlacementStatus PLACED
-        lappend lockup_latches [$latch getName]
+
+proc element_pins {element} {
+    lassign $element kind inst k
+    if {$kind eq "tile"} {
+        return [list [$inst findITerm "scan_in\[$k\]"] [$inst findITerm "scan_out\[$k\]"]]
     }
+    return [list [$inst findITerm SI] [$inst findITerm QN]]
+}
+
+proc stitch_elements {chain in_port out_port elements} {
+    set in_bterm [$::block findBTerm $in_port]
+    set net [$in_bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $::block $in_port]
+        $in_bterm connect $net
+    }
+    set tree ""
+    set last_output ""
+    set latches 0
+    foreach element $elements {
+        lassign [element_pins $element] input output
+        set element_tree [lindex $element 3]
+        if {$tree ne "" && $element_tree ne $tree} {
+            set name "lockup_chain${chain}_[incr latches]"
+            if {$tree eq "fabric"} {
+                append name _from_fabric
+            }
+            set latch [odb::dbInst_create $::block $::lockup_master $name]
+            [$latch findITerm D] connect $net
+            set net [odb::dbNet_create $::block "${name}_q"]
+            [$latch findITerm Q] connect $net
+            [$latch findITerm CLK] connect [expr {$tree eq "fabric" ? $::fabric_root : $::core_root}]
+            lassign [$last_output getAvgXY] - x_from y_from
+            lassign [$input getAvgXY] - x_to y_to
+            set y [expr {max([[$::block getCoreArea] yMin], min($y_from, $y_to) - round(3.0 * $::dbu))}]
+            $latch setLocation [expr {($x_from + $x_to) / 2}] $y
+            $latch setPlacementStatus PLACED
+            lappend ::lockup_latches $name
+        }
+        $input connect $net
+        set net [scan_pin_net [$output getInst] [[$output getMTerm] getName]]
+        set tree $element_tree
+        set last_output $output
+    }
+    set out_bterm [$::block findBTerm $out_port]
+    $out_bterm connect $net
+    return $latches
+}
+
+# Chains
+for {set c 0} {$c < $scan_chain_count} {incr c} {
+    set elements {}
+    foreach flop [loop_order $chain_fabric($c)] {
+        lappend elements [list flop $flop {} fabric]
+    }
+    foreach flop [loop_order $chain_core($c)] {
+        lappend elements [list flop $flop {} core]
+    }
+    foreach segment $chain_segments($c) {
+        lassign $segment tile k
+        lappend elements [list tile $tile $k [$tile getName]]
+    }
+    set chain_latches($c) [stitch_elements $c "scan_in\[$c\]" "scan_out\[$c\]" $elements]
 }
 global_connect
 set_dont_touch [get_cells $lockup_latches]
 
 # Chain report
-# A tile chain counts the tile's own chain eight times over, as the tile's
-# placement reported it.
-set tile_chain_report $tile_views/reports/scan_chains.rpt
-set tile_lengths {}
-if {[file exists $tile_chain_report]} {
-    set channel [open $tile_chain_report]
-    foreach line [split [read $channel] "\n"] {
-        if {[regexp {^(\d+)\s+(\d+)\s} $line - k length]} {
-            dict set tile_lengths $k $length
-        }
-    }
-    close $channel
-}
 set report [open $build/reports/scan_chains.rpt w]
-puts $report [format "%-6s %-22s %7s %8s" chain route flops latches]
-for {set k 0} {$k < $tile_chain_count} {incr k} {
-    set flops [expr {[dict exists $tile_lengths $k] ? 8 * [dict get $tile_lengths $k] : "unknown"}]
-    puts $report [format "%-6d %-22s %7s %8d" $k "u_tile_0 .. u_tile_7" $flops 7]
+puts $report [format "%-6s %-44s %7s %8s" chain route flops latches]
+set lengths {}
+for {set c 0} {$c < $scan_chain_count} {incr c} {
+    set route {}
+    if {[llength $chain_fabric($c)] > 0} {
+        lappend route "fabric:[llength $chain_fabric($c)]"
+    }
+    if {[llength $chain_core($c)] > 0} {
+        lappend route "core:[llength $chain_core($c)]"
+    }
+    foreach segment $chain_segments($c) {
+        lassign $segment tile k
+        lappend route "[string range [$tile getName] 2 end].$k"
+    }
+    set flops [expr {[llength $chain_fabric($c)] + [llength $chain_core($c)] + $chain_tile_length($c)}]
+    lappend lengths $flops
+    puts $report [format "%-6d %-44s %7d %8d" $c [join $route " "] $flops $chain_latches($c)]
 }
-foreach {k route} [list $fabric_chain "fabric_clk flops" $core_chain "core_clk flops"] {
-    puts $report [format "%-6d %-22s %7d %8d" $k $route [llength $chains($k)] 0]
-}
+set mean [expr {double([tcl::mathop::+ {*}$lengths]) / [llength $lengths]}]
+set longest [tcl::mathfunc::max {*}$lengths]
+puts $report [format "longest %d flops, mean %.1f, %.1f%% over the mean; %d shift cycles a pattern" \
+    $longest $mean [expr {100.0 * ($longest / $mean - 1.0)}] $longest]
 close $report
-report_scan_chains [list $chains($fabric_chain) $chains($core_chain)] $build/reports/scan_order.rpt
+if {$longest > 1.05 * $mean} {
+    error "longest chain $longest flops is over 5% above the mean $mean"
+}
 
 # Port buffers
 # Sign-off wants a buffer between every switching port and the logic behind

@@ -49,8 +49,7 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7*}
 
 # Scan
 set tile_chain_count 4
-set fabric_chain 4
-set core_chain 5
+set scan_chain_count 6
 set lockup_cell DLLx1_ASAP7_75t_R
 set scan_column_width 10.0
 

@@ -242,6 +242,9 @@ def read_report(path):
         words = line.split()
         if not words:
             continue
+        if words[0] == "longest":
+            # the top's balance line closes its table
+            break
         if words[0] == "chain":
             # The top's report ends with a table of its own chains numbered
             # from 0 again, whose counts its first table already holds.
