@@ -9,25 +9,47 @@ CHECKS_RUN = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(CHECKS_THREADS) taskset -c $
 
 # Flat timing, one session for each corner and mode. Setup is read at the slow
 # corner, hold at both. Every session runs even when an earlier one fails.
+#
+# The wires are those that the sign-off runs of both levels extracted at the
+# session's corner, and each run's report must name the current DEF. laypnr's
+# own extraction read a path inside the tile 9 ps slower than sign-off did.
+#
+# laypnr times the inputs of a gate that it takes to carry one signal as
+# switching together, which the sign-off timer does not. The lane inputs at the
+# unit's west and east edges are tied high, which cost lane paths in u_tile_0
+# and u_tile_7 about 10 ps, so joint switching is turned off.
 TIMING_DIR ?= build/checks/timing
+FLAT_SIGNOFF ?= build/signoff
 FLAT_TOP_NETLIST ?= $(TOP_BUILD)/final.v
-FLAT_TOP_SPEF ?= $(TOP_BUILD)/6_final.spef
+FLAT_TOP_SPEF ?= $(FLAT_SIGNOFF)/swd_top/parasitics/$$kit.spef
 FLAT_TILE_NETLIST ?= $(TILE_BUILD)/final.v
-FLAT_TILE_SPEF ?= $(TILE_BUILD)/6_final.spef
+FLAT_TILE_SPEF ?= $(FLAT_SIGNOFF)/swd_tile/parasitics/$$kit.spef
 FLAT_SDC_func ?= constraints/swd_top/func.sdc
 FLAT_SDC_shift ?= constraints/swd_top/shift.sdc
 FLAT_RUNS = slow_func slow_shift fast_func fast_shift
+FLAT_LAYOUTS = $(TILE_BUILD)/final.def:$(FLAT_SIGNOFF)/swd_tile/report.json \
+	$(TOP_BUILD)/final.def:$(FLAT_SIGNOFF)/swd_top/report.json
+FLAT_TIMER_SETTINGS = set_joint_inputs 0
 
 FLAT_TIMING = TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) TILE_NETLIST=$(FLAT_TILE_NETLIST) \
-	TILE_SPEF=$(FLAT_TILE_SPEF) OUT=$(TIMING_DIR) $(CHECKS_RUN) flow/checks/flat_timing.tcl
+	TILE_SPEF=$(FLAT_TILE_SPEF) TIMER_SETTINGS="$(FLAT_TIMER_SETTINGS)" OUT=$(TIMING_DIR) \
+	$(CHECKS_RUN) flow/checks/flat_timing.tcl
 
 flat-timing:
 	@mkdir -p $(TIMING_DIR)
 	@rm -f $(TIMING_DIR)/*.log $(TIMING_DIR)/*.rpt $(TIMING_DIR)/*.sum $(TIMING_DIR)/summary.txt
+	@for layout in $(FLAT_LAYOUTS); do \
+	    python3 -c 'import hashlib, json, sys; \
+	        digest = hashlib.sha256(open(sys.argv[1], "rb").read()).hexdigest(); \
+	        named = json.load(open(sys.argv[2]))["inputs"].get(sys.argv[1]); \
+	        sys.exit(None if named == digest else sys.argv[2] + " was not run on " + sys.argv[1])' \
+	        $${layout%%:*} $${layout#*:} || exit 1; \
+	done
 	@printf "%-6s %-6s %-6s %10s %12s %9s %13s\n" corner mode check WNS TNS violating unconstrained > $(TIMING_DIR)/summary.txt
 	@failed=0; \
 	for run in $(FLAT_RUNS); do \
 	    corner=$${run%_*}; mode=$${run#*_}; \
+	    case $$corner in slow) kit=SS;; fast) kit=FF;; esac; \
 	    case $$mode in func) sdc=$(FLAT_SDC_func);; shift) sdc=$(FLAT_SDC_shift);; esac; \
 	    echo "$(TIMING_DIR)/$$run.log"; \
 	    if ! CORNER=$$corner MODE=$$mode SDC_FILE=$$sdc $(FLAT_TIMING) > $(TIMING_DIR)/$$run.log 2>&1; then \
@@ -36,7 +58,7 @@ flat-timing:
 	    if [ -f $(TIMING_DIR)/$$run.sum ]; then cat $(TIMING_DIR)/$$run.sum >> $(TIMING_DIR)/summary.txt; \
 	    else printf "%-6s %-6s no result, see %s\n" $$corner $$mode $(TIMING_DIR)/$$run.log >> $(TIMING_DIR)/summary.txt; fi; \
 	done; \
-	echo "(ps; setup at slow only, derates and uncertainty from the constraints)" >> $(TIMING_DIR)/summary.txt; \
+	echo "(ps; setup at slow only, derates and uncertainty from the constraints, wires from the sign-off runs)" >> $(TIMING_DIR)/summary.txt; \
 	cat $(TIMING_DIR)/summary.txt; \
 	test $$failed -eq 0
 
