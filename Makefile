@@ -200,17 +200,31 @@ signoff-top:
 OWN_CHECKS = scan-sim-tile scan-sim-top reset-sim-rtl reset-sim-top flat-timing metrics power-ratios
 SIGNOFF_STEPS = signoff-tile signoff-top $(OWN_CHECKS)
 
+# Each step leaves passed or failed in its own file, with its log beside it.
+# The tile's whole run comes first, since the top's run reads its result. The
+# project's own checks then run one after another beside the top's run, which
+# takes longest.
+STEP_DIR = build/signoff/steps
+
+$(STEP_DIR)/%: FORCE
+	@mkdir -p $(STEP_DIR)
+	@echo "== $*"
+	@if $(MAKE) --no-print-directory $* > $@.log 2>&1; then echo passed > $@; echo "passed: $*"; \
+	else echo failed > $@; echo "FAILED: $* ($@.log)"; tail -5 $@.log; fi
+
+# Flat timing reads the wires that both sign-off runs extracted.
+$(STEP_DIR)/flat-timing: $(STEP_DIR)/signoff-top
+
 signoff:
 	$(MAKE) --no-print-directory layout-tile
 	$(MAKE) --no-print-directory layout-top
-	@passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
-	    echo "== $$step"; \
-	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	    else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	@rm -rf $(STEP_DIR)
+	@$(MAKE) --no-print-directory $(STEP_DIR)/signoff-tile
+	@$(MAKE) --no-print-directory -j 2 $(STEP_DIR)/signoff-top $(addprefix $(STEP_DIR)/,$(OWN_CHECKS))
+	@passed=$$(grep -l '^passed$$' $(addprefix $(STEP_DIR)/,$(SIGNOFF_STEPS)) 2>/dev/null | wc -l); \
+	total=$(words $(SIGNOFF_STEPS)); \
+	echo "$$passed of $$total passed"; \
+	test $$passed -eq $$total
 
 # Hand-off views of both levels: GDS, abstract, Liberty by corner, netlists,
 # extracted wires and the constraints by mode

@@ -5,8 +5,8 @@
 # 1141 ps), less 10 ps for the channel, is split evenly, 565 ps inside each tile. So
 # each port sees 575 ps outside: the channel and the other tile's half.
 #
-# The minimum of -10 ps keeps 10 ps of hold margin at every lane port, because flat
-# timing of the unit reads hold 4 to 6 ps worse than the tile alone.
+# The minimum of -10 ps keeps 10 ps of hold margin at every lane port for the unit's
+# clock skew between tiles, which the tile alone does not see.
 set lane_inputs [get_ports {east_in* west_in*}]
 set lane_outputs [get_ports {east_out* west_out*}]
 

@@ -47,7 +47,15 @@ foreach index {0 1 2 3 4 5 6 7} {
     lappend tiles u_tile_$index
 }
 
+# Timer settings of the tool layer, so that the timer reads cells as the
+# sign-off timer does
+if {[info exists ::env(TIMER_SETTINGS)]} {
+    eval $::env(TIMER_SETTINGS)
+}
+
 # Parasitics
+# Both levels take the sign-off run's own extraction, so that a path inside a
+# tile reads as it does at the tile's sign-off.
 read_spef $top_spef
 foreach tile $tiles {
     read_spef -path $tile $tile_spef
@@ -94,12 +102,27 @@ if {[llength $missing]} {
 
 # Constraints
 # Port delays count from the registers' mean clock arrival once the tree is
-# built, as at sign-off. Every warning while the file is read means a line that
-# found no object or was not applied, so the run stops there. Warnings about
-# parasitics surface here too, when the first arrival is computed, and are
-# counted by the annotation check instead.
+# built. At the top's sign-off each tile is a macro and its registers are left
+# out of that mean, so here the tiles' clock inputs are cut while the file is
+# read and joined again after it. Every warning while the file is read means a
+# line that found no object or was not applied, so the run stops there.
+# Warnings about parasitics surface here too, when the first arrival is
+# computed, and are counted by the annotation check instead.
+set tile_clock_pins {}
+foreach tile $tiles {
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet $tile/clk]] {
+        if {![get_property $pin is_hierarchical] && [get_property $pin direction] eq "input"} {
+            lappend tile_clock_pins $pin
+        }
+    }
+}
+if {[llength $tile_clock_pins] < [llength $tiles]} {
+    error "found [llength $tile_clock_pins] cell inputs on the clk nets of [llength $tiles] tiles"
+}
+set_disable_timing $tile_clock_pins
 set ::clock_tree_built 1
 with_output_to_variable sdc_log {read_sdc $sdc}
+unset_disable_timing $tile_clock_pins
 puts -nonewline $sdc_log
 set sdc_faults {}
 foreach line [split $sdc_log \n] {
@@ -111,6 +134,25 @@ if {[llength $sdc_faults]} {
     error "constraints $sdc not applied cleanly:\n[join $sdc_faults \n]"
 }
 set_propagated_clock [all_clocks]
+
+# Reference pins of the port delays, each a register of the top's own
+set sdc_copy $out/${corner}_${mode}.sdc
+write_sdc -no_timestamp $sdc_copy
+set channel [open $sdc_copy]
+set written [read $channel]
+close $channel
+file delete $sdc_copy
+set reference_pins {}
+foreach {- name} [regexp -all -inline -- {-reference_pin \[get_pins \{([^\}]+)\}\]} $written] {
+    if {[string match u_tile_* $name]} {
+        error "port delays count from $name, a register inside a tile"
+    }
+    lappend reference_pins $name
+}
+set reference_pins [lsort -unique $reference_pins]
+if {![llength $reference_pins]} {
+    error "no port delay counts from a register: the clock tree was taken as not built"
+}
 
 # Unconstrained endpoints
 with_output_to_variable unconstrained_log {check_setup -unconstrained_endpoints -verbose}
@@ -149,6 +191,14 @@ puts $channel "Flat timing of swd_top, $mode mode at $corner ($kit_corner), eigh
 puts $channel "constraints $sdc"
 puts $channel "parasitics $top_spef, and $tile_spef under each tile"
 puts $channel "drivers without parasitics $unloaded, all on nets without a load"
+foreach name $reference_pins {
+    set pin [get_pins $name]
+    with_output_to_variable arrival {report_arrival $pin}
+    if {![regexp {\(([^ ]+) \^\) r ([-0-9.]+):([-0-9.]+)} $arrival - clock early late]} {
+        error "report_arrival not understood for $name:\n$arrival"
+    }
+    puts $channel [format "port delays on %s count from %s, clock arrival %.1f to %.1f" $clock $name $early $late]
+}
 puts $channel "\n[format "%-6s %-6s %-6s %10s %12s %9s %13s" corner mode check WNS TNS violating unconstrained]"
 puts $channel [join $summary \n]
 puts $channel "(ps)\n"
