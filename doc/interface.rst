@@ -714,9 +714,12 @@ PEEL. The sequencer ignores all three for the first cycles after each command.
 The latencies are given in the Sicily-SWD specification, section Step
 sequence, and the port budgets in its section Timing budgets.
 
-At the top, scan chain k (0 to 3) runs from scan_in[k] through chain k of
-tiles 0 to 7 in order to scan_out[k]. scan_out[5:4] are tied low until the
-top's own chains are stitched.
+In the RTL, scan chain k (0 to 3) of the unit runs from scan_in[k] through
+chain k of tiles 0 to 7 in order to scan_out[k], and scan_out[5:4] are tied
+low. The layout takes these chains apart and stitches six chains of about the
+same length from the 32 tile chains and the top's own flops, as the Sicily-SWD
+specification, section Test, gives them. Only the order of bits on the chains
+changes, so what is seen at the ports in functional mode is the same.
 
 Resets
 ======
