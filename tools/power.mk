@@ -7,13 +7,21 @@ POWER_TOP_NETLIST ?= $(TOP_BUILD)/final.v
 POWER_TOP_SPEF ?= $(TOP_BUILD)/6_final.spef
 POWER_TILE_NETLIST ?= $(TILE_BUILD)/final.v
 POWER_TILE_SPEF ?= $(TILE_BUILD)/6_final.spef
-POWER_RUNS = workload quarter idle
+POWER_RUNS = full_load workload quarter idle
 
 # Windows in ns, 8192 core cycles each, inside the steady span of the load
 # runs and inside the idle run's SRAM-quiet window
+POWER_WINDOW_full_load = 8000 17633.792
 POWER_WINDOW_workload = 8000 17633.792
 POWER_WINDOW_quarter = 16000 25633.792
 POWER_WINDOW_idle = 5100 14733.792
+
+# POWER_ARGS_<run> on the command line stands in for design.json's bench line
+# of that run, for a run that design.json does not list yet.
+POWER_ARGS_full_load ?=
+POWER_ARGS_workload ?=
+POWER_ARGS_quarter ?=
+POWER_ARGS_idle ?=
 
 .PHONY: power-ratios
 
@@ -48,7 +56,9 @@ POWER_LOGS = $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run)/sim.log)
 POWER_PLUSARGS = python3 -c 'import json, sys; print(*[a for a in json.load(open("design.json"))["bench"]["plusargs"] \
 	if a.split()[0] == "+test=" + sys.argv[1]])'
 
-POWER_RUN_SETTINGS = $(foreach run,$(POWER_RUNS),$(run) $(shell $(POWER_PLUSARGS) $(run)) $(POWER_WINDOW_$(run));)
+power_args = $(or $(POWER_ARGS_$(1)),$(shell $(POWER_PLUSARGS) $(1)))
+
+POWER_RUN_SETTINGS = $(foreach run,$(POWER_RUNS),$(run) $(call power_args,$(run)) $(POWER_WINDOW_$(run));)
 
 $(POWER_DIR)/.run.inputs: FORCE
 	$(call stamp,$@,tests/power/sram_count.sv,$(POWER_RUN_SETTINGS))
@@ -57,11 +67,12 @@ $(POWER_LOGS): $(POWER_DIR)/%/sim.log: $(POWER_SIM) $(POWER_DIR)/.run.inputs
 	@mkdir -p $(dir $@)
 	@rm -f $@ $(dir $@)activity.vcd
 	@echo $@
-	@plusargs=$$($(POWER_PLUSARGS) $*); \
-	test -n "$$plusargs" || { echo "design.json has no bench run +test=$*" >&2; exit 1; }; \
+	@plusargs='$(call power_args,$*)'; \
+	test -n "$$plusargs" || { echo "design.json has no bench run +test=$*, nor is POWER_ARGS_$* given" >&2; exit 1; }; \
+	echo "PLUSARGS $$plusargs" > $@.run; \
 	taskset -c $(POWER_CPUS) $(POWER_SIM) $$plusargs +verilator+rand+reset+2 +verilator+seed+1 \
 	    +power_from_ns=$(word 1,$(POWER_WINDOW_$*)) +power_to_ns=$(word 2,$(POWER_WINDOW_$*)) \
-	    +power_vcd=$(dir $@)activity.vcd > $@.run 2>&1 || { tail -20 $@.run; exit 1; }; \
+	    +power_vcd=$(dir $@)activity.vcd >> $@.run 2>&1 || { tail -20 $@.run; exit 1; }; \
 	grep -q '^BENCH PASS$$' $@.run || { grep 'BENCH FAIL' $@.run | head -20; exit 1; }; \
 	mv $@.run $@
 
@@ -76,7 +87,8 @@ $(POWER_RESULTS): $(POWER_DIR)/%/power.txt: $(POWER_DIR)/%/sim.log $(POWER_DIR)/
 	@rm -f $@
 	$(call run,PLATFORM_DIR=$(PLATFORM_DIR) THREADS=1 TOP_NETLIST=$(POWER_TOP_NETLIST) TOP_SPEF=$(POWER_TOP_SPEF) \
 	    TILE_NETLIST=$(POWER_TILE_NETLIST) TILE_SPEF=$(POWER_TILE_SPEF) ACTIVITY=$(POWER_DIR)/$*/activity.vcd \
-	    ACTIVITY_SCOPE=TOP/swd_tb/dut OUT=$(POWER_DIR)/$* taskset -c $(POWER_CPUS) laypnr -exit flow/checks/power.tcl,$(POWER_DIR)/$*/power.log,$@)
+	    ACTIVITY_SCOPE=TOP/swd_tb/dut OUT=$(POWER_DIR)/$* $(if $(filter full_load,$*),INSTANCE_POWER=$(POWER_DIR)/$*/instances.tsv) \
+	    taskset -c $(POWER_CPUS) laypnr -exit flow/checks/power.tcl,$(POWER_DIR)/$*/power.log,$@)
 
 power-ratios: $(POWER_RESULTS)
 	@python3 tests/power/ratios.py $(POWER_DIR) design.json > $(POWER_DIR)/ratios.rpt; status=$$?; \
