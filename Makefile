@@ -21,6 +21,7 @@ include tools/tools.mk
 -include tools/checks.mk
 -include tools/power.mk
 -include tools/handoff.mk
+-include tools/ir.mk
 
 .PHONY: ci ci-flow bench mutants coverage signoff signoff-tile signoff-top layout-tile layout-top handoff synth-tile synth-top equiv-tile prove-synth-tile early-tile early-top FORCE
 FORCE:
@@ -197,7 +198,7 @@ signoff-top:
 	$(call run,$(SIGNOFF) run signoff/swd_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS),build/signoff/logs/swd_top.log,)
 	@tail -1 build/signoff/logs/swd_top.log
 
-OWN_CHECKS = scan-sim-tile scan-sim-top reset-sim-rtl reset-sim-top flat-timing metrics power-ratios
+OWN_CHECKS = scan-sim-tile scan-sim-top reset-sim-rtl reset-sim-top flat-timing metrics power-ratios ir-margin
 SIGNOFF_STEPS = signoff-tile signoff-top $(OWN_CHECKS)
 
 # Each step leaves passed or failed in its own file, with its log beside it.

@@ -126,6 +126,54 @@ foreach group {Sequential Combinational Clock Macro Pad Total} {
 }
 set cells [expr {[dict get $power Total] - [dict get $power Macro] - [dict get $power Pad]}]
 
+# Power by part: each tile, the top's own cells and the macros. Every leaf
+# cell is counted once, and the parts must add up to the report's total.
+set parts [dict create]
+foreach part [concat $tiles top macros] {
+    dict set parts $part {0.0 0.0 0.0 0.0}
+}
+set scene [sta::cmd_scene]
+if {[info exists ::env(INSTANCE_POWER)]} {
+    set instance_file [open $::env(INSTANCE_POWER) w]
+    puts $instance_file "instance\tinternal_w\tswitching_w\tleakage_w\ttotal_w"
+}
+foreach cell [get_cells -hierarchical -filter "is_hierarchical == false" *] {
+    set name [get_full_name $cell]
+    if {![regexp {^(u_tile_[0-7])/} $name - part]} {
+        set part [expr {[get_property $cell ref_name] eq "fakeram_256x128" ? "macros" : "top"}]
+    }
+    set values [sta::instance_power $cell $scene]
+    set sums {}
+    foreach sum [dict get $parts $part] value $values {
+        lappend sums [expr {$sum + $value}]
+    }
+    dict set parts $part $sums
+    if {[info exists instance_file] && [lindex $values 3] > 0.0} {
+        puts $instance_file [join [concat [list $name] $values] \t]
+    }
+}
+if {[info exists instance_file]} {
+    close $instance_file
+}
+set parts_total 0.0
+foreach part [dict keys $parts] {
+    set parts_total [expr {$parts_total + [lindex [dict get $parts $part] 3]}]
+}
+if {abs($parts_total - [dict get $power Total]) > 1e-4 * [dict get $power Total]} {
+    error "the parts add up to $parts_total W, the report's total is [dict get $power Total] W"
+}
+
+# Share of cycles in which the tiles' root clock gates are open
+set tile_enable [get_nets -quiet -of_objects [get_pins u_tile_0/seq_en]]
+set enable_driver [get_pins -quiet -of_objects $tile_enable -filter "direction == output"]
+if {[llength $enable_driver] != 1} {
+    error "u_tile_0/seq_en has no single driver"
+}
+lassign [get_property $enable_driver activity] - tile_enable_duty tile_enable_origin
+if {$tile_enable_origin ne "vcd"} {
+    error "the tiles' clock enable took its activity from $tile_enable_origin, not the dump"
+}
+
 # SRAM enables as the dump shows them
 set enables {}
 foreach macro $macros {
@@ -162,6 +210,10 @@ puts $results [format "power_cells_w %.6e" $cells]
 foreach enable $enables {
     puts $results "sram_enable [join $enable]"
 }
+dict for {part values} $parts {
+    puts $results "part $part [join $values]"
+}
+puts $results "tile_enable_duty $tile_enable_duty"
 close $results
 
 puts [format "std-cell power %.4f mW, %.2f%% of %d pins from the dump" [expr {$cells * 1e3}] [expr {$annotated * 100}] $pins]

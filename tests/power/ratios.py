@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Idle and quarter-load power of the routed unit against full load."""
+"""Power of the routed unit by part and load, and idle and quarter load against full load."""
 import json
 import re
 import sys
@@ -9,6 +9,9 @@ IDLE_LIMIT = 0.15
 QUARTER_LIMIT = 0.40
 SRAM_ACCESS_W = 1.5e-3
 MACROS = 8
+TILES = 8
+RATED_PPM = 10000
+RUNS = ("full_load", "workload", "quarter", "idle")
 
 # Every net of both netlists is in the dump, so all pins should take their
 # activity from it, and a name mismatch loses whole classes of nets at once.
@@ -63,6 +66,53 @@ def dump_span(path):
     return int(first.group(1)) * step_ns, int(last[-1]) * step_ns
 
 
+def error_rate(log, path):
+    """Errors per million edges that the run's plusargs asked for."""
+    lines = re.findall(r"^PLUSARGS (.*)$", log, re.MULTILINE)
+    if len(lines) != 1:
+        raise CheckError(f"{path}: {len(lines)} PLUSARGS lines, expected one")
+    rates = re.findall(r"\+error_ppm=(\S*)", lines[0])
+    if not rates:
+        return RATED_PPM
+    if len(rates) > 1 or not rates[0].isdigit():
+        raise CheckError(f"{path}: error rate not understood in {lines[0]}")
+    return int(rates[0])
+
+
+def read_results(path):
+    values = {}
+    dump_enables = {}
+    parts = {}
+    for line in read_text(path).splitlines():
+        words = line.split()
+        try:
+            if len(words) == 5 and words[0] == "sram_enable":
+                match = re.search(r"u_sram_(\d+)\b", words[1])
+                if not match:
+                    raise CheckError(f"{path}: no macro number in {words[1]}")
+                dump_enables[int(match.group(1))] = (float(words[2]), float(words[3]), words[4])
+            elif len(words) == 6 and words[0] == "part":
+                parts[words[1]] = tuple(float(word) for word in words[2:])
+            elif len(words) == 2:
+                values[words[0]] = float(words[1])
+            else:
+                raise ValueError
+        except ValueError:
+            raise CheckError(f"{path}: line not understood: {line}")
+    for key in ("pins", "annotated", "power_cells_w", "power_macro_w", "power_total_w", "drivers_unextracted_loaded",
+                "drivers_partly_extracted", "tile_enable_duty"):
+        if key not in values:
+            raise CheckError(f"{path}: no {key}")
+    if sorted(dump_enables) != list(range(MACROS)):
+        raise CheckError(f"{path}: enables for macros {sorted(dump_enables)}, expected 0 to {MACROS - 1}")
+    expected_parts = {f"u_tile_{index}" for index in range(TILES)} | {"top", "macros"}
+    if set(parts) != expected_parts:
+        raise CheckError(f"{path}: parts {sorted(parts)}, expected {sorted(expected_parts)}")
+    if not values["power_cells_w"] > 0.0:
+        raise CheckError(f"{path}: std-cell power {values['power_cells_w']} W")
+    return values, dump_enables, parts
+
+
 def read_run(folder, run, period_ns):
     log_path = folder / run / "sim.log"
     log = read_text(log_path)
@@ -98,49 +148,86 @@ def read_run(folder, run, period_ns):
     if sorted(counts) != list(range(MACROS)):
         raise CheckError(f"{log_path}: enable counts for macros {sorted(counts)}, expected 0 to {MACROS - 1}")
 
-    results_path = folder / run / "power.txt"
-    values = {}
-    dump_enables = {}
-    for line in read_text(results_path).splitlines():
-        words = line.split()
-        if len(words) == 5 and words[0] == "sram_enable":
-            match = re.search(r"u_sram_(\d+)\b", words[1])
-            if not match:
-                raise CheckError(f"{results_path}: no macro number in {words[1]}")
-            try:
-                dump_enables[int(match.group(1))] = (float(words[2]), float(words[3]), words[4])
-            except ValueError:
-                raise CheckError(f"{results_path}: line not understood: {line}")
-        elif len(words) == 2:
-            try:
-                values[words[0]] = float(words[1])
-            except ValueError:
-                raise CheckError(f"{results_path}: line not understood: {line}")
-        else:
-            raise CheckError(f"{results_path}: line not understood: {line}")
-    for key in ("pins", "annotated", "power_cells_w", "power_macro_w", "drivers_unextracted_loaded",
-                "drivers_partly_extracted"):
-        if key not in values:
-            raise CheckError(f"{results_path}: no {key}")
-    if sorted(dump_enables) != list(range(MACROS)):
-        raise CheckError(f"{results_path}: enables for macros {sorted(dump_enables)}, expected 0 to {MACROS - 1}")
-    if not values["power_cells_w"] > 0.0:
-        raise CheckError(f"{results_path}: std-cell power {values['power_cells_w']} W")
-
+    values, dump_enables, parts = read_results(folder / run / "power.txt")
     cycles = (end - start) / period_ns
-    return {
+    result = {
         "start": start,
         "end": end,
         "cycles": cycles,
         "counts": counts,
         "dump_enables": dump_enables,
+        "parts": parts,
+        "error_ppm": error_rate(log, log_path),
         "annotated": values["annotated"],
         "pins": int(values["pins"]),
         "unextracted": int(values["drivers_unextracted_loaded"]) + int(values["drivers_partly_extracted"]),
         "cells_w": values["power_cells_w"],
         "macro_lib_w": values["power_macro_w"],
+        "tile_enable_duty": values["tile_enable_duty"],
         "sram_w": SRAM_ACCESS_W * sum(counts.values()) / cycles,
     }
+    result["total_w"] = result["cells_w"] + result["sram_w"]
+    if run == "full_load":
+        result["round_cycles"] = figure(log, "full_load_round_cycles", log_path)
+    return result
+
+
+def tile_figures(result):
+    """The worst tile by total power, and the mean of all eight."""
+    tiles = {name: values for name, values in result["parts"].items() if name.startswith("u_tile_")}
+    worst = max(tiles, key=lambda name: tiles[name][3])
+    mean = tuple(sum(values[index] for values in tiles.values()) / len(tiles) for index in range(4))
+    return worst, tiles[worst], mean
+
+
+def milliwatts(value):
+    return f"{value * 1e3:.3f}"
+
+
+def write_table(path, runs):
+    estimate = "\u2020"
+    titles = {
+        "full_load": "Full load",
+        "workload": "Rated workload",
+        "quarter": "Quarter load",
+        "idle": "Idle",
+    }
+    rows = []
+    for run in ("full_load", "workload", "quarter", "idle"):
+        result = runs[run]
+        if run == "idle":
+            load = f"{titles[run]}, no arrivals"
+        else:
+            interval = 256 if run == "quarter" else 64
+            load = (f"{titles[run]}, {result['error_ppm'] / 1e4:g}% errors, "
+                    f"one round per {interval} cycles")
+        worst, worst_values, mean_values = tile_figures(result)
+        top = result["parts"]["top"]
+        unit = tuple(sum(values[index] for name, values in result["parts"].items() if name != "macros")
+                     for index in range(4))
+        unit_total = unit[3] + result["sram_w"]
+        rows.append([load, f"one tile, worst ({worst})", *worst_values, None, worst_values[3]])
+        rows.append(["", "one tile, mean of eight", *mean_values, None, mean_values[3]])
+        rows.append(["", f"top's own logic {estimate}", *top, None, top[3]])
+        rows.append(["", f"unit {estimate}", *unit, result["sram_w"], unit_total])
+
+    header = ["Load", "Part", "Internal", "Switching", "Leakage", "Standard cells", "SRAM", "Total"]
+    lines = [".. list-table:: Power at TT with extracted wires (mW)",
+             "   :header-rows: 1",
+             "   :widths: 26 22 9 9 9 9 7 9",
+             ""]
+    for row in [header] + rows:
+        cells = [cell if isinstance(cell, str) else "" if cell is None else milliwatts(cell) for cell in row]
+        lines.append(f"   * - {cells[0]}".rstrip())
+        lines.extend(f"     - {cell}".rstrip() for cell in cells[1:])
+    lines.append("")
+    full = runs["full_load"]
+    lines.append(f"{estimate} Rests on the SRAM's typical-only model or on the estimated "
+                 f"{SRAM_ACCESS_W * 1e3:.1f} mW for a macro accessed every cycle, so an estimate. "
+                 f"The SRAM column is that figure times the accesses in the window "
+                 f"({sum(full['counts'].values())} in {full['cycles']:.0f} cycles at full load). "
+                 f"Standard-cell power is internal, switching and leakage power together.")
+    path.write_text("\n".join(lines) + "\n")
 
 
 def main():
@@ -152,19 +239,19 @@ def main():
     try:
         design = json.loads(read_text(Path(sys.argv[2])))
         period_ns = next(clock["period_ns"] for clock in design["clocks"] if clock["port"] == "core_clk")
-        runs = {run: read_run(folder, run, period_ns) for run in ("workload", "quarter", "idle")}
+        runs = {run: read_run(folder, run, period_ns) for run in RUNS}
     except (CheckError, KeyError, StopIteration, json.JSONDecodeError) as error:
         print(f"power-ratios: FAIL: {error}")
         return 1
 
-    lines.append(f"{'run':9} {'window (ns)':>21} {'cycles':>7} {'std cells':>10} {'SRAM':>8} {'total':>8}"
-                 f" {'enables':>8} {'from dump':>10}")
+    lines.append(f"{'run':9} {'errors':>7} {'window (ns)':>21} {'cycles':>7} {'std cells':>10} {'SRAM':>8} "
+                 f"{'total':>8} {'enables':>8} {'tiles on':>9} {'from dump':>10}")
     for run, result in runs.items():
-        total = result["cells_w"] + result["sram_w"]
-        result["total_w"] = total
-        lines.append(f"{run:9} {result['start']:10.1f}-{result['end']:10.1f} {result['cycles']:7.0f}"
-                     f" {result['cells_w'] * 1e3:10.4f} {result['sram_w'] * 1e3:8.4f} {total * 1e3:8.4f}"
-                     f" {sum(result['counts'].values()):8d} {result['annotated'] * 100:9.2f}%")
+        errors = "-" if run == "idle" else f"{result['error_ppm'] / 1e4:.4g}%"
+        lines.append(f"{run:9} {errors:>7} {result['start']:10.1f}-{result['end']:10.1f} {result['cycles']:7.0f}"
+                     f" {result['cells_w'] * 1e3:10.4f} {result['sram_w'] * 1e3:8.4f} {result['total_w'] * 1e3:8.4f}"
+                     f" {sum(result['counts'].values()):8d} {result['tile_enable_duty'] * 100:8.1f}%"
+                     f" {result['annotated'] * 100:9.2f}%")
 
         if result["annotated"] < MIN_ANNOTATED:
             failures.append(f"{run}: {result['annotated'] * 100:.2f}% of {result['pins']} pins took their activity "
@@ -189,19 +276,38 @@ def main():
             failures.append(f"idle: SRAM {macro} enabled ({count} cycles in the bench, "
                             f"duty {duty:.3f} and {density:.3g} toggles/s in the dump)")
 
-    full = runs["workload"]
+    # Full load is arrival at one round per 64 cycles at the highest error rate
+    # that the unit sustains, and quarter load runs at the same rate.
+    full = runs["full_load"]
+    if full["round_cycles"] > 64:
+        failures.append(f"full load: {full['round_cycles']:.0f} cycles a round at {full['error_ppm']} errors per "
+                        f"million edges, so arrival is not sustained")
+    if full["error_ppm"] < runs["workload"]["error_ppm"]:
+        failures.append(f"full load runs at {full['error_ppm']} errors per million edges, below the rated "
+                        f"workload's {runs['workload']['error_ppm']}")
+    if runs["quarter"]["error_ppm"] != full["error_ppm"]:
+        failures.append(f"quarter load runs at {runs['quarter']['error_ppm']} errors per million edges, "
+                        f"full load at {full['error_ppm']}")
+
     idle_ratio = idle["cells_w"] / full["cells_w"]
     quarter_ratio = runs["quarter"]["total_w"] / full["total_w"]
+    worst, worst_values, mean_values = tile_figures(full)
     lines.append("")
     lines.append(f"idle / full load, std cells   {idle_ratio * 100:6.2f}%   limit {IDLE_LIMIT * 100:.0f}%")
     lines.append(f"quarter / full load, total    {quarter_ratio * 100:6.2f}%   limit {QUARTER_LIMIT * 100:.0f}%")
     lines.append(f"SRAM enables in idle window   {sum(idle['counts'].values()):6d}    limit 0")
+    lines.append(f"full load: {full['round_cycles']:.0f} cycles a round; worst tile {worst} at "
+                 f"{worst_values[3] * 1e3:.4f} mW, tile mean {mean_values[3] * 1e3:.4f} mW")
     lines.append(f"(mW at TT; SRAM at {SRAM_ACCESS_W * 1e3:.1f} mW per access a cycle; total is std cells and SRAM; "
                  f"the SRAM's own power view gave {full['macro_lib_w'] * 1e3:.2f} mW at full load and is left out)")
     if idle_ratio > IDLE_LIMIT:
         failures.append(f"idle std-cell power is {idle_ratio * 100:.2f}% of full load")
     if quarter_ratio > QUARTER_LIMIT:
         failures.append(f"quarter-load power is {quarter_ratio * 100:.2f}% of full load")
+
+    table_path = folder / "power_table.rst"
+    write_table(table_path, runs)
+    lines.append(f"table: {table_path}")
 
     print("\n".join(lines))
     for failure in failures:
