@@ -20,7 +20,9 @@ POWER_WINDOW_idle = 5100 14733.792
 # of that run, for a run that design.json does not list yet.
 POWER_ARGS_full_load ?=
 POWER_ARGS_workload ?=
-POWER_ARGS_quarter ?=
+# The bench list holds twelve runs at most, so quarter load is run from here,
+# at the full-load error rate.
+POWER_ARGS_quarter ?= +test=quarter +error_ppm=36875
 POWER_ARGS_idle ?=
 
 .PHONY: power-ratios
