@@ -46,7 +46,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=quarter",
+      "+test=full_load +error_ppm=36875",
       "+test=idle +sram_idle_from_ns=5000 +sram_idle_to_ns=15000",
       "+test=backpressure",
       "+test=core_reset",

@@ -679,7 +679,8 @@ A lane word sits at [12l + 11 : 12l] on east_out and west_in, with the E bit on
 top, and at [11l + 10 : 11l] on east_in and west_out. At D = 3, node (1, 5,
 slot 2) uses lane 17, so its label leaves on east_out[214:204] and its E bit on
 east_out[215]. The label register holds a label in GROW and a peel word in
-PEEL. Tile j's east_out drives tile j+1's west_in and tile j+1's west_out
+PEEL. Once a node is done, its lanes carry the same peel word until the next
+GROW takes effect, through COMMIT and LOAD. Tile j's east_out drives tile j+1's west_in and tile j+1's west_out
 drives tile j's east_in. Tile 0's west_in is tied to {1'b0, 11'h7FF} on all
 lanes and tile 7's east_in to 11'h7FF.
 

@@ -181,9 +181,12 @@ delivered the node's final label.
 Code 7 is unused. When several neighbours deliver the same smallest label, the
 first in the order WEST, EAST, SOUTH, NORTH, OLDER, NEWER wins.
 
-Note that an invalid node of age count can take a label through NEWER from the
-oldest round. Its defect bit is 0 and it has no children, so it flips no
-edge and reports no fault, but it can keep GROW busy for one more cycle.
+The oldest round's T bits are always 0 in the window. A round loaded into an
+empty window takes none of its T bits, and COMMIT clears the T bits of the
+round that becomes the oldest. No T edge therefore leads out of the oldest
+round, and an invalid node of age count has no NEWER neighbour. An invalid node
+takes no label in GROW. It keeps its own ID, has no children and becomes done
+with parity 0, so it flips no edge and reports no fault.
 
 GROW
 ----
@@ -438,19 +441,89 @@ of cycles between retired rounds in steady state must not exceed 64 on the
 workload below.
 
 The workload draws independent errors on every edge with probability 1%. The
-grown edges are the errors plus each edge at a defect, taken with probability
-1/2. About 5% of vertices then carry a defect.
+T edges stand for measurement errors, so this is the phenomenological noise
+model with equal data and measurement error rates. The grown edges are the
+errors plus each edge at a defect, taken with probability 1/2. About 5% of
+vertices then carry a defect.
 
 A step costs about twice the longest weighted path of its largest cluster
 (GROW and PEEL) plus the 17 cycles of control. On this workload the longest
 path averages about 9 cycles and reaches about 29, so a step averages about 35
-cycles and passes 64 only rarely. The 256-round buffer absorbs the slow steps,
-and cl_ready falls when it is full. Full load is this workload at the rated
-rate, quarter load is one round per 256 cycles and idle is no arrivals with
-the window settled.
+cycles and passes 64 only rarely. In the power check's workload run the tiles
+are clocked in 58% of the cycles. The 256-round buffer absorbs the slow steps,
+and cl_ready falls when it is full.
 
-The workload run measures 64 cycles a round, which is the arrival rate, so the
-window keeps up. The quarter-load run measures 256.
+Full load
+---------
+
+Full load is sustained arrival at one round per 64 cycles at the highest error
+rate that the unit keeps up with, which is 3.69% per edge (36,875 errors per
+million edges). About 18% of vertices then carry a defect, and in the power
+check's full_load run the tiles are clocked in 98% of the cycles. Above that
+rate, steps take longer on average than rounds take to arrive. The backlog in
+the buffer then grows until it is full, and from then on cl_ready throttles the
+source, so arrival is no longer sustained.
+
+The rate was found by bisection with the bench run full_load on the RTL, which
+is the workload at one round per 64 cycles with the error rate given by
++error_ppm. Each run draws a 320-round stream from the same seed and measures
+the mean over rounds 40 to 315:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Errors per edge
+     - Cycles a round
+     - Stall cycles
+   * - 1% (rated workload)
+     - 64.02
+     - 0
+   * - 3%
+     - 63.98
+     - 0
+   * - 3.5%
+     - 64.22
+     - 10
+   * - 3.625%
+     - 64.05
+     - 6
+   * - 3.6875%
+     - 63.77
+     - 12
+   * - 3.75%
+     - 64.80
+     - 10
+   * - 3.875%
+     - 65.33
+     - 11
+   * - 4%
+     - 69.22
+     - 12
+
+Up to 3.69% the mean stays within a quarter of a cycle of 64, which is the
+spread that one stream gives at the ends of the measured span. From 3.75% it
+rises with the error rate. At 4% the backlog grows by about one round in
+twelve and reaches about 22 rounds by the end of the run, so a longer run would
+fill the buffer. The stall cycles are cycles in which a beat meets the
+one-cycle buffer read of a prefetch, which can only happen while the buffer
+holds a backlog. One stream of 320 rounds places the limit between 3.69% and
+3.75% only, and a longer run would place it more closely.
+
+The threshold of the surface code under phenomenological noise is about 3% per
+edge. Above it, a larger code makes logical errors more likely rather than
+less, so a decoder has no useful work there. The unit keeps up with every
+error rate below the threshold, with some margin, and full load is therefore
+the most that useful operation can ask of it.
+
+Other loads
+-----------
+
+The rated workload is the 1% workload above at one round per 64 cycles. Quarter
+load is one round per 256 cycles at the full-load error rate, so that its ratio
+to full load compares the same rounds. Idle is no arrivals with the window
+settled. The workload and full_load runs measure 64 cycles a round, which is
+the arrival rate, so the window keeps up. The quarter-load run measures 256.
 
 Units
 =====
@@ -683,14 +756,55 @@ Test
 
 The unit has full scan with muxed scan flops (the kit's SDFH cells, whose only
 output is QN), swapped in after the floorplan and stitched in placement order.
-Each tile has four chains of 849, 849, 849 and 850 flops. At the top, chain k
-(0 to 3) runs through chain k of tiles 0 to 7 in order, so these chains hold
-6,792, 6,792, 6,792 and 6,800 flops and set the shift time, about 68 us a
-pattern at 100 MHz. Chain 4 holds the top's 55 fabric_clk flops and chain 5
-its 2,486 core_clk flops. A tile has one clock tree, so its own chains need no
-lockup latch. Each tile's root gate starts a tree of its own, so the top puts a
-lockup latch wherever a chain passes from one tile to the next (seven on each
-of chains 0 to 3). The test access controller and the
+Each tile has four chains of 849, 849, 849 and 850 flops. The unit has six
+chains of about the same length. The 32 tile chains are dealt out in tile
+order, five to each of chains 0 to 3 and six to chains 4 and 5, and the top's
+own 2,541 flops fill chains 0 to 3 up to the mean. Chain 0 starts with the 55
+fabric_clk flops, and the core_clk flops are split among chains 0 to 3 in
+stripes from west to east.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 60 15 15
+
+   * - Chain
+     - Route
+     - Flops
+     - Lockup latches
+   * - 0
+     - 55 fabric_clk flops, 581 core_clk flops, tile 0 chains 0 to 3, tile 1
+       chain 0
+     - 4,882
+     - 3
+   * - 1
+     - 635 core_clk flops, tile 1 chains 1 to 3, tile 2 chains 0 and 1
+     - 4,881
+     - 2
+   * - 2
+     - 636 core_clk flops, tile 2 chains 2 and 3, tile 3 chains 0 to 2
+     - 4,882
+     - 2
+   * - 3
+     - 634 core_clk flops, tile 3 chain 3, tile 4 chains 0 to 3
+     - 4,881
+     - 2
+   * - 4
+     - tile 5 chains 0 to 3, tile 6 chains 0 and 1
+     - 5,095
+     - 1
+   * - 5
+     - tile 6 chains 2 and 3, tile 7 chains 0 to 3
+     - 5,096
+     - 1
+
+The longest chain is 2.9% over the mean of 4,953, so a pattern takes 5,096
+shift cycles and one capture cycle, about 51 us at 100 MHz. The exact split of
+the core_clk flops follows their placement, and the layout's chain report
+gives it for each build. A tile has one clock tree, so consecutive chains of
+one tile need no lockup latch. Each tile's root gate starts a tree of its own,
+and the top's fabric_clk and core_clk flops hang on trees of their own, so a
+lockup latch stands wherever a chain passes from one tree to the next. It is
+open while the launching tree's clock is low. The test access controller and the
 reset synchronisers stay off the chains, because their flops clear
 asynchronously, and so does the first stage of every synchroniser.
 
@@ -841,8 +955,9 @@ sides of every tile port share 1,141 ps:
        the commit flop's setup, about 320 ps of work
 
 Every port also has a minimum delay of -10 ps, which keeps 10 ps of hold
-margin, because flat timing on this kit was seen 4 to 6 ps worse than the
-block timed alone. seq_en has no logic between port and gate, and the gate is
+margin for the hierarchy. Flat timing of the unit (run record, flat timing
+trace) reads hold inside a tile as the tile alone does and keeps at least
+46 ps at every tile port at FF. seq_en has no logic between port and gate, and the gate is
 clocked about one insertion delay (about 280 ps) early. That leaves about
 900 ps from the sequencer flop to the gate, of which the tile keeps about
 900 - 35 - 400 = 465 ps.
@@ -861,8 +976,8 @@ IR drop
 -------
 
 The limit is 3% of the 0.7 V nominal per rail at 1.25 times full-load power.
-Static drop scales with current, so we check it at the workload's power
-instead:
+Static drop scales with current, so the sign-off command checks each level at
+full-load power against the shares below:
 
 .. list-table::
    :header-rows: 1
@@ -889,16 +1004,68 @@ instead:
      - 11.2 mV
      - 1 x full
 
-The tile and top drops add, since the tile's grid hangs from the top's. Each
-SRAM is modelled at 1.5 mW times its accesses per cycle in the workload run. At
-the rated rate a macro sees one write and one read a round, 1/32 of the
-cycles, or about 0.05 mW.
+The tile and top drops add, since the tile's grid hangs from the top's. In
+the sign-off run each SRAM is modelled at 1.5 mW times its accesses per cycle
+in the full_load run. At one round per 64 cycles a macro sees one write and one
+read a round, 1/32 of the cycles, or about 0.05 mW.
+
+The project's own IR check runs the margin case itself, at 1.25 times
+full-load power. The top's grid is fed from the bump array at the sign-off
+configuration's feed points, with each tile's current at its supply pins and
+each SRAM at 1.5 mW as if accessed every cycle. The tile's grid is fed where the
+top's M7 straps land on the worst tile's M6 pins. The two drops are added per
+rail, taking each level's worst point, although the two lie in different
+places. On tile route 2 and top route 4 it read:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Rail
+     - Tile (7.1 mW)
+     - Top (72.9 mW)
+     - Sum, against 21.0 mV
+   * - VDD
+     - 3.31 mV
+     - 10.21 mV
+     - 13.52 mV
+   * - VSS
+     - 3.23 mV
+     - 10.12 mV
+     - 13.35 mV
+
+The top's drop peaks at standard cells along the north edge of the SRAM band,
+not at the tiles' pins. The SRAM figures rest on the typical-only model, so
+these are estimates.
+
+.. image:: images/ir_top.png
+   :width: 60%
+
+.. image:: images/ir_tile.png
+   :width: 30%
 
 Power
 -----
 
 Idle standard-cell power must be at most 15% of full-load standard-cell power,
-and quarter load at most 40% of full load. The tiles' root clock gates close
-whenever the window is idle, all register groups at the top are clock gated,
-and no SRAM is enabled in a cycle with neither a read nor a write. With the
-tile gates alone, the top's ungated flops would put idle near 20%.
+with no SRAM enabled in an idle cycle, and quarter-load power at most 40% of
+full-load power. Full load is the one defined under Rated workload, at 3.69%
+errors per edge. The tiles' root clock gates close whenever the window is idle,
+all register groups at the top are clock gated, and no SRAM is enabled in a
+cycle with neither a read nor a write. With the tile gates alone, the top's
+ungated flops would put idle near 20%.
+
+The power check simulates the routed netlists of the tile and the top in the
+bench's full_load, workload, quarter and idle runs. The timing tool prices an
+8,192-cycle window of each at TT with the extracted wires, and every pin takes
+its activity from the dump. The standard cells are counted by tile and for the
+top's own logic. The SRAMs are counted by their enables instead of their own
+power view, at 1.5 mW for a macro accessed every cycle times the accesses in
+the window. At one round per 64 cycles a macro sees one write and one read a
+round, 1/32 of the cycles, or about 0.05 mW. Because the SRAM model has a
+typical corner only, every figure that includes the SRAMs or the top's logic
+around them is an estimate.
+
+On tile route 2 and top route 4 the power check measured 46.7 mW for the unit
+at full load, of which 46.4 mW is standard cells. Idle standard-cell power is
+2.4% of that, and quarter-load power 28.3% of full-load power.

@@ -2,8 +2,12 @@
 # power for IR and the cells that scan insertion adds
 
 [power]
+# Full load (specification, Rated workload), priced over its steady state
+workload = "test=full_load,error_ppm=36875"
+from_ns = "steady_from_ns"
+to_ns = "steady_to_ns"
 # Each SRAM is counted at 1.5 mW for an access every cycle, times the 32
-# accesses per 1,000 cycles that the workload run reports for each macro
+# accesses per 1,000 cycles that the full_load run reports for each macro
 # (FIGURE sram_accesses_per_kcycle).
 macro_mw.fakeram_256x128 = 0.048
 

@@ -188,6 +188,10 @@ package swd_ref_pkg;
                     up[0][16 * y + x] = round[round_bit(FIELD_TIME, x, y)];
                 end
             end
+            // A round loaded into an empty window has no older round to join
+            if (count == 0) begin
+                up[0] = '0;
+            end
             stored_flip[0] = '0;
             index[0] = round_index;
             count++;
@@ -240,8 +244,10 @@ package swd_ref_pkg;
                         end
                     end
                 end
+                // The oldest round's T bits are held at 0, so no T edge leads out of
+                // the window and no invalid node is reached through NEWER.
                 OLDER: begin
-                    if (age < count - 1 && up[age][site]) begin
+                    if (up[age][site]) begin
                         return node + SITES;
                     end
                 end
@@ -497,9 +503,11 @@ package swd_ref_pkg;
                 end
             end
 
+            // The round above the retiring one becomes the oldest and drops its T edges
             if (count >= 2) begin
                 stored_flip[oldest - 1] = flip_up[oldest - 1];
                 defect[oldest - 1] = defect[oldest - 1] ^ flip_up[oldest - 1];
+                up[oldest - 1] = '0;
             end
             clear_slot(oldest);
             count--;

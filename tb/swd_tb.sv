@@ -1379,8 +1379,12 @@ module swd_tb;
         int last;
         real mean;
         real accesses;
+        int error_ppm;
 
-        traffic_source = new(64'd1, 10000);
+        // Error rate per million edges: the rated 1% unless a run asks for another
+        error_ppm = 10000;
+        void'($value$plusargs("error_ppm=%d", error_ppm));
+        traffic_source = new(64'd1, error_ppm);
         ready_mode = READY_ALWAYS;
         start_traffic(rounds, interval);
         wait_sent(rounds * interval + 20000);
@@ -2193,7 +2197,7 @@ module swd_tb;
             test_name = "workload";
         end
         case (test_name)
-            "workload", "quarter", "backpressure": run_limit_ns = 200000.0;
+            "workload", "full_load", "quarter", "backpressure": run_limit_ns = 200000.0;
             "idle": run_limit_ns = 100000.0;
             "core_reset", "fabric_reset", "test_reset", "mbist", "ahb", "faults", "flush", "directed": run_limit_ns = 400000.0;
             default: begin
@@ -2212,6 +2216,14 @@ module swd_tb;
         wait (powered_up);
         if (test_name == "workload") begin
             run_workload(64, 320, "round_cycles");
+            finish_run();
+        end
+    end
+
+    initial begin
+        wait (powered_up);
+        if (test_name == "full_load") begin
+            run_workload(64, 320, "full_load_round_cycles");
             finish_run();
         end
     end
