@@ -23,7 +23,7 @@ include tools/tools.mk
 -include tools/handoff.mk
 -include tools/ir.mk
 
-.PHONY: ci ci-flow bench mutants coverage signoff signoff-tile signoff-top layout-tile layout-top handoff synth-tile synth-top equiv-tile prove-synth-tile early-tile early-top FORCE
+.PHONY: ci ci-flow bench mutants coverage signoff signoff-tile signoff-top release-tile release-top layout-tile layout-top handoff synth-tile synth-top equiv-tile prove-synth-tile early-tile early-top FORCE
 FORCE:
 
 # $(call stamp,FILE,INPUTS,SETTINGS) rewrites FILE only when the inputs' contents or
@@ -186,9 +186,19 @@ layout-tile:
 layout-top:
 	$(MAKE) --no-print-directory final-top gds-top
 
-# Every whole run is recorded in runs/signoff.csv. A release run applies the
-# release bars as well: make signoff SIGNOFF_FLAGS="--record --release"
+# Every whole run is recorded in runs/signoff.csv. A release run compares its
+# figures with that record and allows nothing open, so it follows a recorded
+# run, each level in a folder of its own.
 SIGNOFF_FLAGS ?= --record
+RELEASE_DIR = build/signoff/release
+
+release-tile:
+	$(call run,$(SIGNOFF) run signoff/swd_tile.toml -j $(SIGNOFF_JOBS) --release --out $(RELEASE_DIR)/swd_tile,$(RELEASE_DIR)/logs/swd_tile.log,)
+	@tail -1 $(RELEASE_DIR)/logs/swd_tile.log
+
+release-top:
+	$(call run,$(SIGNOFF) run signoff/swd_top.toml -j $(SIGNOFF_JOBS) --release --out $(RELEASE_DIR)/swd_top,$(RELEASE_DIR)/logs/swd_top.log,)
+	@tail -1 $(RELEASE_DIR)/logs/swd_top.log
 
 signoff-tile:
 	$(call run,$(SIGNOFF) run signoff/swd_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS),build/signoff/logs/swd_tile.log,)
@@ -213,8 +223,10 @@ $(STEP_DIR)/%: FORCE
 	@if $(MAKE) --no-print-directory $* > $@.log 2>&1; then echo passed > $@; echo "passed: $*"; \
 	else echo failed > $@; echo "FAILED: $* ($@.log)"; tail -5 $@.log; fi
 
-# Flat timing reads the wires that both sign-off runs extracted.
+# Flat timing reads the wires that both sign-off runs extracted, and the IR
+# margin the power check's full-load result.
 $(STEP_DIR)/flat-timing: $(STEP_DIR)/signoff-top
+$(STEP_DIR)/ir-margin: $(STEP_DIR)/power-ratios
 
 signoff:
 	$(MAKE) --no-print-directory layout-tile
