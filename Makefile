@@ -23,7 +23,7 @@ include tools/tools.mk
 -include tools/handoff.mk
 -include tools/ir.mk
 
-.PHONY: ci ci-flow bench mutants coverage signoff signoff-tile signoff-top release-tile release-top layout-tile layout-top handoff synth-tile synth-top equiv-tile prove-synth-tile early-tile early-top FORCE
+.PHONY: ci ci-flow bench mutants coverage signoff signoff-tile signoff-top release-tile release-top doc-pictures layout-tile layout-top handoff synth-tile synth-top equiv-tile prove-synth-tile early-tile early-top FORCE
 FORCE:
 
 # $(call stamp,FILE,INPUTS,SETTINGS) rewrites FILE only when the inputs' contents or
@@ -243,3 +243,8 @@ signoff:
 # extracted wires and the constraints by mode
 handoff:
 	$(MAKE) --no-print-directory handoff-views handoff-manifest handoff-check
+
+# Pictures for the documents, scaled down from the final layouts' own pictures
+doc-pictures:
+	convert $(TOP_BUILD)/final.png -resize 900x -colors 64 doc/images/swd_top_routed.png
+	convert $(TILE_BUILD)/final.png -resize 240x -colors 64 doc/images/swd_tile_routed.png
