@@ -43,14 +43,12 @@ if {$timing_mode eq "shift"} {
     set_false_path -hold -to [get_ports scan_out*] ;# no data moves on the chains in this mode
 
     # Chain 0 passes from the fabric_clk flops to the core_clk flops through a
-    # lockup latch that placement adds. With scan_en free, as in placement and
-    # repair, the hop is a path between asynchronous clocks on which no data
-    # moves here, so it is bounded like the scan ports and timed in shift mode,
-    # where both trees carry test_clk. With scan_en held at 0 the scan input
-    # is not timed at all.
-    set fabric_scan_hop [get_pins -quiet lockup_chain*_from_fabric/Q]
-    if {[info exists free_scan_enable] && [llength $fabric_scan_hop] > 0} {
-        set_max_delay 5000 -ignore_clock_latency -from [get_clocks $fabric_domain] -through $fabric_scan_hop ;# scan data only, between asynchronous clocks
-        set_false_path -hold -from [get_clocks $fabric_domain] -through $fabric_scan_hop ;# no data moves on the chains in this mode
+    # lockup latch that placement adds. The two clocks are asynchronous here
+    # and no data moves on the chain, so the hop from the latch is bounded like
+    # the scan ports and timed in shift mode, where both trees carry test_clk.
+    set fabric_scan_hop [get_cells -quiet lockup_chain*_from_fabric]
+    if {[llength $fabric_scan_hop] > 0} {
+        set_max_delay 5000 -ignore_clock_latency -from $fabric_scan_hop ;# scan data only, between asynchronous clocks
+        set_false_path -hold -from $fabric_scan_hop ;# no data moves on the chains in this mode
     }
 }
