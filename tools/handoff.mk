@@ -8,7 +8,7 @@ HANDOFF_CPUS ?= 13-14
 # Runs whose databases are handed off, as the run table names them
 TILE_RUN ?= tile route 2
 TILE_RUN_COMMIT ?= $(shell git rev-parse --short HEAD)
-TOP_RUN ?= top route 4
+TOP_RUN ?= top route 5
 TOP_RUN_COMMIT ?= $(shell git rev-parse --short HEAD)
 
 HANDOFF_PNR = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(HANDOFF_THREADS) taskset -c $(HANDOFF_CPUS) laypnr -exit
