@@ -1015,7 +1015,8 @@ configuration's feed points, with each tile's current at its supply pins and
 each SRAM at 1.5 mW as if accessed every cycle. The tile's grid is fed where the
 top's M7 straps land on the worst tile's M6 pins. The two drops are added per
 rail, taking each level's worst point, although the two lie in different
-places. On tile route 2 and top route 4 it read:
+places. In the release 1.0 sign-off run (tile route 2, top route 5, commit
+0724e2f) it read:
 
 .. list-table::
    :header-rows: 1
@@ -1027,12 +1028,12 @@ places. On tile route 2 and top route 4 it read:
      - Sum, against 21.0 mV
    * - VDD
      - 3.31 mV
-     - 10.21 mV
-     - 13.52 mV
+     - 10.31 mV
+     - 13.62 mV
    * - VSS
      - 3.23 mV
-     - 10.12 mV
-     - 13.35 mV
+     - 10.09 mV
+     - 13.32 mV
 
 The top's drop peaks at standard cells along the north edge of the SRAM band,
 not at the tiles' pins. The SRAM figures rest on the typical-only model, so
@@ -1066,6 +1067,152 @@ round, 1/32 of the cycles, or about 0.05 mW. Because the SRAM model has a
 typical corner only, every figure that includes the SRAMs or the top's logic
 around them is an estimate.
 
-On tile route 2 and top route 4 the power check measured 46.7 mW for the unit
-at full load, of which 46.4 mW is standard cells. Idle standard-cell power is
-2.4% of that, and quarter-load power 28.3% of full-load power.
+The table below is written by the power check (``power_table.rst`` in its
+output folder) in the release 1.0 sign-off run, on tile route 2 and top route 5
+at commit 0724e2f. The unit takes 46.7 mW at full load, of which 46.3 mW is
+standard cells. Idle standard-cell power is 2.3% of that, and quarter-load
+power 28.3% of full-load power.
+
+.. list-table:: Power at TT with extracted wires (mW)
+   :header-rows: 1
+   :widths: 26 22 9 9 9 9 7 9
+
+   * - Load
+     - Part
+     - Internal
+     - Switching
+     - Leakage
+     - Standard cells
+     - SRAM
+     - Total
+   * - Full load, 3.6875% errors, one round per 64 cycles
+     - one tile, worst (u_tile_5)
+     - 4.185
+     - 1.492
+     - 0.013
+     - 5.690
+     -
+     - 5.690
+   * -
+     - one tile, mean of eight
+     - 4.174
+     - 1.462
+     - 0.013
+     - 5.649
+     -
+     - 5.649
+   * -
+     - top's own logic †
+     - 0.634
+     - 0.516
+     - 0.008
+     - 1.158
+     -
+     - 1.158
+   * -
+     - unit †
+     - 34.028
+     - 12.210
+     - 0.112
+     - 46.350
+     - 0.376
+     - 46.726
+   * - Rated workload, 1% errors, one round per 64 cycles
+     - one tile, worst (u_tile_6)
+     - 2.587
+     - 0.972
+     - 0.015
+     - 3.573
+     -
+     - 3.573
+   * -
+     - one tile, mean of eight
+     - 2.573
+     - 0.940
+     - 0.015
+     - 3.529
+     -
+     - 3.529
+   * -
+     - top's own logic †
+     - 0.600
+     - 0.447
+     - 0.008
+     - 1.055
+     -
+     - 1.055
+   * -
+     - unit †
+     - 21.186
+     - 7.971
+     - 0.127
+     - 29.284
+     - 0.375
+     - 29.659
+   * - Quarter load, 3.6875% errors, one round per 256 cycles
+     - one tile, worst (u_tile_6)
+     - 1.134
+     - 0.391
+     - 0.015
+     - 1.539
+     -
+     - 1.539
+   * -
+     - one tile, mean of eight
+     - 1.128
+     - 0.380
+     - 0.015
+     - 1.523
+     -
+     - 1.523
+   * -
+     - top's own logic †
+     - 0.536
+     - 0.399
+     - 0.008
+     - 0.943
+     -
+     - 0.943
+   * -
+     - unit †
+     - 9.563
+     - 3.436
+     - 0.127
+     - 13.125
+     - 0.094
+     - 13.219
+   * - Idle, no arrivals
+     - one tile, worst (u_tile_5)
+     - 0.005
+     - 0.001
+     - 0.019
+     - 0.025
+     -
+     - 0.025
+   * -
+     - one tile, mean of eight
+     - 0.005
+     - 0.001
+     - 0.019
+     - 0.025
+     -
+     - 0.025
+   * -
+     - top's own logic †
+     - 0.506
+     - 0.361
+     - 0.008
+     - 0.875
+     -
+     - 0.875
+   * -
+     - unit †
+     - 0.550
+     - 0.369
+     - 0.158
+     - 1.076
+     - 0.000
+     - 1.076
+
+† Rests on the SRAM's typical-only model or on the estimated 1.5 mW for a macro accessed every cycle, so an estimate. The SRAM column is that figure times the accesses in the window (2056 in 8192 cycles at full load). Standard-cell power is internal, switching and leakage power together.
+

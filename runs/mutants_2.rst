@@ -28,7 +28,7 @@ No.    Mutant (tile)                              Test that fails, and its messa
                                                   drives commands and round loads, and every output
                                                   must hold. ``BENCH FAIL at 32.928 ns: tile outputs
                                                   changed in cycle 28 with seq_en low``
-99     done ignored in the parity select           tile bench: a done node's lanes keep their peel
+99     done ignored in the parity select          tile bench: a done node's lanes keep their peel
                                                   word until the next GROW (interface document, Tile
                                                   ports). ``peel word of lane 32 changed after
                                                   PEEL: ... west 0x7ce to 0x7cf``

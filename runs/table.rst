@@ -158,3 +158,33 @@ tree. Commits are those of the RTL and scripts that the run used.
      - 0
      - 2,151 (own cells)
      - f16cbc1
+   * - Flat timing trace
+     - unit
+     - flat timing on tile route 2 and top route 4, traced and fixed
+     - +46.2 (flat, was +27.3)
+     - 0
+     - +7.4 (flat, FF)
+     - n/a
+     - n/a
+     - n/a
+     - 2a41478
+   * - Mutants 2
+     - both
+     - eight survivors worked through, tile-level bench
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 6178a22
+   * - Top route 5 (balanced chains)
+     - top
+     - sign-off without function, power and DRC: exceptions fail
+     - +127.5 (flow's report)
+     - 0
+     - +7.9 (FF, flow's report)
+     - 0
+     - 0
+     - 2,207 (own cells, flow)
+     - 4ca3a53

@@ -1,0 +1,722 @@
+============================
+Sicily-SWD integration notes
+============================
+
+The decoder chip carries 16 Sicily-SWD units, one per logical-qubit patch. Each
+unit is a hard block of 509.112 x 318.060 um that takes syndrome rounds from
+its cluster-growth block and sends corrections to its Pauli-frame block, both
+of which abut its south edge. Its bus, test and scan pins are on the west edge,
+and its supply comes only from the chip's bumps, which land on M9 straps over
+the whole block. These notes give what the chip's top level needs to place,
+feed, clock, reset, configure and test the 16 units.
+
+Unless a figure names another run, it comes from the signed-off layout of the
+unit, top route 5, with the tile of tile route 2 inside it. The ports and
+registers themselves are defined in the Sicily-SWD interface document, and
+the reasons behind the floorplan in the Sicily-SWD specification.
+
+Placement
+=========
+
+Outline and orientation
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Figure
+     - Value
+   * - outline
+     - 509.112 x 318.060 um (161,928 um2), origin at the south-west corner
+   * - signal pins
+     - 392 on the south edge (M5), 114 on the west edge (M4), none on the
+       north and east edges
+   * - supply pins
+     - VDD and VSS straps on M9 over the whole outline, nothing else
+   * - layers used inside
+     - signals on M2 to M7, supply grid on M1, M2 and M7 to M9 (with M5 and
+       M6 straps over the SRAMs)
+   * - corners signed off
+     - SS (0.63 V, 100 C), TT (0.7 V, 25 C), FF (0.77 V, 0 C)
+
+Place every unit in R0. The link pins along the south edge are in a fixed
+order from west to east, and the cluster-growth and Pauli-frame blocks are
+laid out to abut them in that order. MY and R180 reverse the order along the
+edge, and MX and R180 move the link pins to the north edge. The unit, its
+views and its IR analysis have only been built and checked in R0.
+
+Put the unit's origin on a multiple of 0.576 um in x and 0.192 um in y. That is
+the grid the unit uses for its own tiles and SRAMs, a common multiple of the
+track pitches, and with the platform's track definitions it keeps the unit's
+pins on the chip's tracks.
+
+Keep-outs and halos
+-------------------
+
+The abstract blocks M1 to M8 and the threshold-voltage implant layers over the
+whole outline, so the chip can place no cells and route no signals over the
+unit. M9 holds only the supply straps. The abstract leaves M9 open between
+them, but chip wiring there has never been checked against the grid and the
+bumps, so we suggest keeping chip signals off the unit altogether.
+
+Inside, the unit keeps a 2 um halo around each tile and SRAM, and we suggest
+the chip keeps the same 2 um between its own cells and the unit's west, north
+and east edges. The layout reaches slightly past the outline. The bottom row's
+cell and rail shapes lie up to 0.022 um below the south edge, and the M9
+straps run 0.009 um past the north and south edges (the abstract's
+obstructions run from y = -0.027 to 318.069 um). A block that abuts the south
+edge exactly must allow for this. No abutment has been checked against the
+design rules yet.
+
+South edge: cluster and correction links
+----------------------------------------
+
+All 392 south pins are on M5, 0.024 um wide and 0.4 um deep, at a 0.192 um
+pitch. The cl\_ link and the pf\_ handshake sit together at the centre, where
+the write path to the SRAMs starts. Each tile's 16 correction bits leave right
+under that tile, from 16 output registers fenced into a 10 x 8 um box just above
+their pins. From west to east:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 30 32
+
+   * - Pins, in order
+     - x (um)
+     - Note
+   * - pf_data[16j + b], b = 0 to 15, for j = 0 to 3
+     - 43.452 + 59.904 j + 0.192 b
+     - centred under tile j
+   * - cl_valid, cl_first, cl_ready
+     - 229.116, 229.308, 229.500
+     -
+   * - cl_data[i], i = 0 to 127
+     - 229.692 + 0.192 i
+     - half-beat for SRAMs 0, 2, 4, 6
+   * - core_rst_n, core_clk
+     - 254.460, 254.652
+     - one free track on either side
+   * - cl_data[128 + i], i = 0 to 127
+     - 255.036 + 0.192 i
+     - half-beat for SRAMs 1, 3, 5, 7
+   * - pf_valid, pf_first, pf_ready
+     - 279.612, 279.804, 279.996
+     -
+   * - pf_data[16j + b], b = 0 to 15, for j = 4 to 7
+     - 43.452 + 59.904 j + 0.192 b
+     - centred under tile j
+
+For example, pf_data[99] (tile 6, b = 3) is at x = 43.452 + 359.424 + 0.576 =
+403.452 um. The floorplan report of the build lists every pin's position.
+
+Note that core_rst_n and core_clk sit in the middle of the cl_data pins. A
+block that abuts the whole centre has to bring them through, either as
+feedthroughs from the chip's tree and reset or from its own clock tree. The
+second makes the balance described under Clocks easy, because the
+neighbour's registers and the unit's clock pin then hang on one tree.
+
+West edge: bus, test and scan
+-----------------------------
+
+The 114 west pins are on M4, 0.4 um deep, at a 0.384 um pitch, starting at
+y = 3.996 um. The n-th pin in the order below (n from 0) is at
+y = 3.996 + 0.384 n.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Pins, from south to north
+     - y (um)
+   * - scan_en, scan_in[0..5], scan_out[0..5]
+     - 3.996 to 8.604
+   * - test_clk, test_rst_n, test_tms, test_tdi, test_tdo, test_mode
+     - 8.988 to 10.908
+   * - fabric_clk, fabric_rst_n
+     - 11.292, 11.676
+   * - ahb_hsel, ahb_hready, ahb_hwrite, ahb_htrans[0..1], ahb_hsize[0..2],
+       ahb_hburst[0..2], ahb_hprot[0..3], ahb_haddr[0..11], ahb_hwdata[0..31]
+     - 12.060 to 34.332
+   * - ahb_hreadyout, ahb_hresp, ahb_hrdata[0..31]
+     - 34.716 to 47.388
+
+The bus and test logic of the unit is fenced into the south-west corner, under
+tile 0, so these pins reach it over a few tens of microns.
+
+Supply: grid and bumps
+======================
+
+The unit has no power ring and no supply pins on its edges. Its grid is fed from
+a bump array over the whole block, and the chip's bumps must land on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 18 50
+
+   * - Layer
+     - Width (um)
+     - Pitch (um)
+     - Use
+   * - M1, M2
+     - 0.018
+     - row
+     - rails along the standard-cell rows
+   * - M7
+     - 0.544
+     - 10.8
+     - straps over the whole unit, crossing the tiles' M6 supply pins and the
+       SRAM straps
+   * - M8
+     - 1.6
+     - 12.5
+     - horizontal straps, a VDD and VSS pair about each bump row
+   * - M9
+     - 1.6
+     - 12.5
+     - vertical straps, full height, a VDD and VSS pair about each bump
+       column. These are the unit's only VDD and VSS pins.
+
+The pitch is that of one net. On M9 the VDD straps are centred at
+x = 6.881 + 12.5 k um (41 straps) and the VSS straps at x = 13.131 + 12.5 k um
+(40 straps), each from y = -0.009 to 318.069 um.
+
+The bumps are 16 um pads on a 50 um square grid, 10 columns by 7 rows, centred
+on the unit:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Figure
+     - Value
+   * - bump centres
+     - x = 29.556 + 50 c (c = 0 to 9), y = 9.030 + 50 r (r = 0 to 6)
+   * - nets
+     - VDD where c + r is even, VSS where it is odd, so 35 of each. The bump
+       at the south-west corner, (29.556, 9.030), is VDD.
+   * - connection
+     - each pad lands on the M9 strap of its own net under it
+
+Every pad covers at least one strap of each net, because the straps of one
+net repeat every 12.5 um and a pad spans 16 um. The IR analysis of top route 4
+fed each net only at the pads of this pattern, at points 2 um apart along the
+strap under each pad (280 points a net). The unit expects the chip's bumps on
+exactly these 70 sites and nets. Other sites or another pattern would still
+connect, but the drop has not been analysed for them.
+
+For the 16 units this means the chip's bump array must line up with each unit's
+sites. With a chip-wide array that alternates VDD and VSS, units spaced by an
+even number of bump pitches in each direction (for example 600 um across and
+400 um up) all see the same pattern. At an odd spacing the pattern of every
+other unit flips.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 22 18 45
+
+   * - Clock
+     - Period
+     - Pin
+     - Domain
+   * - core_clk
+     - 1.176 ns (850 MHz)
+     - south, x = 254.652
+     - window, buffer, sequencer, packer, MBIST
+   * - fabric_clk
+     - 2.0 ns (500 MHz), asynchronous to core_clk
+     - west, y = 11.292
+     - AHB-Lite slave
+   * - test_clk
+     - 10 ns
+     - west, y = 8.988
+     - test access controller, and every flop while shifting (100 MHz)
+
+With test_mode = 1 (shift and capture) the root clock multiplexers of core_clk and
+fabric_clk pass test_clk, so every flop of the unit is clocked by test_clk and
+core_clk and fabric_clk are not used.
+
+Insertion delay
+---------------
+
+The chip sees each unit as one clock sink per clock pin. The table gives the
+delay from the pin to the unit's registers, midway between early and late
+arrival, so that the chip can balance the 16 units and their neighbours.
+
+.. list-table:: Clock arrival after the pin (ps), top route 4
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Sinks
+     - SS
+     - TT
+     - FF
+     - Source
+   * - core_clk, mean over the unit's own registers (port budgets refer to it)
+     - 495.5
+     - 369.5
+     - 297.3
+     - sign-off
+   * - core_clk, tile registers (tile pin plus the tile's own tree)
+     - 516 to 521
+     - 378 to 384
+     - 301 to 307
+     - flow's final report
+   * - core_clk, SRAM clock pins, taken early on purpose
+     - 413 to 436
+     - 301 to 319
+     - 237 to 252
+     - flow's final report
+   * - fabric_clk, mean over the bus registers
+     - 161.8
+     - 115.8
+     - 90.3
+     - sign-off
+   * - test_clk, mean over the test access controller
+     - 540.9
+     - 399.5
+     - 318.4
+     - sign-off
+   * - test_clk in shift, mean over every flop
+     - 593.9
+     - 442.5
+     - 356.1
+     - sign-off
+
+The registers behind the link ports see core_clk within 18.4 ps of the mean
+at SS (410 registers), which leaves most of the 58.8 ps that sign-off allows.
+The bus registers are within 7.6 ps of their mean. The flow's final report
+(2,520 sinks) gives a core_clk mean of 484.8 ps at SS and the project's
+metrics check (2,492 registers) 485.1 ps. Sign-off's mean is about 10 ps
+later, and we have not traced the difference. Use the sign-off figures,
+which the constraints refer to.
+
+To balance a unit with its neighbours, treat its core_clk pin as a sink with
+the insertion delay of the first row. The cluster-growth and Pauli-frame
+registers that talk to the unit should then see the clock at the same time as
+the unit's own registers. The unit's Liberty views carry the spread as minimum
+and maximum clock tree paths on each clock pin.
+
+The 16 units exchange nothing over core_clk, so skew between units only
+matters to the chip's own logic. fabric_clk and test_clk, however, reach all
+16 units from one bus and one tester, and those paths need the chip to balance
+the units against each other.
+
+Port budgets
+------------
+
+Every budget counts from the unit's mean register arrival of its clock, as in
+the table above, not from the clock pin. It is the part of the cycle the
+outside may use, with a minimum of 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 14 38
+
+   * - Ports
+     - Clock
+     - Outside
+     - Signed-off margin (top route 4)
+   * - cl_valid, cl_first, cl_data, pf_ready
+     - core_clk
+     - 470 ps
+     - setup +147.1 ps at SS (cl_valid, the unit's worst path)
+   * - cl_ready, pf_valid, pf_first, pf_data
+     - core_clk
+     - 470 ps
+     - setup +371.9 ps at SS (pf_valid), hold +51.9 ps at FF (pf_data[46])
+   * - ahb\_ inputs and outputs
+     - fabric_clk
+     - 1,000 ps
+     - not reported alone, at least the unit's worst (setup +147.1 ps,
+       hold +7.3 ps)
+   * - test_tms, test_tdi, test_tdo
+     - test_clk
+     - 2,000 ps
+     - setup +2.79 ns at SS in shift (test_tdo)
+   * - scan_in, scan_out, in shift
+     - test_clk
+     - 2,000 ps
+     - not reported alone, at least the unit's worst
+   * - scan_en, test_mode
+     - none
+     - static
+     - held constant in each mode
+   * - core_rst_n, fabric_rst_n, test_rst_n
+     - none
+     - asynchronous
+     - recovery at the core reset synchroniser +985 ps at SS
+
+For the link, 470 ps of the 1,176 ps cycle is the neighbour's. It covers the
+neighbour's clock to output and logic, the wire to the pin, and any skew
+between the neighbour's clock and the unit's mean arrival. With the neighbours
+abutting, the wire is short, and the unit keeps the other 671 ps (after the
+35 ps uncertainty) for its own side. Hold is the tighter side. The unit takes
+its input data as changing no earlier than its mean arrival, and a neighbour
+that captures the unit's outputs later than that mean uses up the 51.9 ps of
+output hold margin, together with its own hold time.
+
+The AHB ports share the 2,000 ps fabric_clk cycle half and half. The chip's
+bus fabric must bring address, control and write data from its registers to
+each unit's west pins, and the read data, ahb_hreadyout and ahb_hresp back,
+within 1,000 ps, skew included. At SS in ASAP7 a few hundred microns of wire
+need buffering, so the chip should buffer close to each unit.
+
+Every budget assumes that each input is driven by a BUFx4_ASAP7_75t_R and that
+each output sees 5 fF. Nothing larger than a short wire and one input pin may
+hang on an output, so the chip must buffer next to every output pin whose load
+is longer than that. Sign-off holds transitions to 320 ps inside the unit.
+
+Resets and start-up
+===================
+
+Each clock domain has its own active-low reset. Assertion is asynchronous at
+every port. A reset of one domain leaves the other two running, and the
+interface document gives what each one clears (the Sicily-SWD interface,
+section Resets).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 56
+
+   * - Reset
+     - Release
+     - Notes for the chip
+   * - core_rst_n
+     - through a reset synchroniser, second core_clk edge after the pin
+       rises
+     - core_clk must run while the reset is low, because the core's flops take
+       it as a synchronous reset. cl_ready and pf_valid fall at the first edge.
+       A beat offered at that edge is lost, and a round being sent is cut short.
+   * - fabric_rst_n
+     - through a reset synchroniser, ahb_hreadyout rises at the third
+       fabric_clk edge
+     - ahb_hreadyout is 0 during the reset, so a transfer to this unit waits.
+       Traffic and the counters carry on.
+   * - test_rst_n
+     - at once, with no synchroniser (IEEE 1149.1 TRST)
+     - Clears the test access controller and the MBIST run bit. Release it
+       away from a rising test_clk edge, or with test_clk stopped.
+
+The testbench asserts all three together with every clock running, then
+releases test_rst_n after 23.3 ns, fabric_rst_n 8.4 ns later and core_rst_n
+10.2 ns after that (core_rst_n low for about 35 core_clk cycles). This is the
+order we have verified, and we suggest the chip follows it. Shorter resets
+have not been simulated.
+
+In mission mode tie test_mode and scan_en low. test_rst_n may be held low, or
+released with test_clk idle, because the test access controller then keeps
+MBIST off.
+
+Configuration before traffic
+----------------------------
+
+cl_ready stays low after a core reset until the core has captured a
+configuration. The fabric side sends its CONFIG value to the core by itself
+after a reset of either side, so with the reset value (0x3, both boundaries
+enabled) cl_ready rises shortly after both resets are released, with no bus
+write at all.
+
+A patch that needs another boundary setting must therefore write CONFIG before
+its first round arrives:
+
+1. Wait for ahb_hreadyout after the fabric reset. Read ID (0x000), which must
+   be 0x5357_0001.
+2. Write CONFIG (0x004): bit 0 enables the east boundary, bit 1 the north
+   boundary.
+3. Read STATUS (0x00C) until bit 3 (configuration pending) is 0, bit 2 (core
+   in reset) is 0 and bit 0 (core ready) is 1.
+4. Only then let the cluster-growth block send.
+
+Every GROW issued after STATUS bit 3 reads 0 uses the new value. A GROW
+during the transfer may use either value.
+
+At the end of a stream the last three rounds stay in the window until more
+rounds push them out. Write 1 to CONTROL (0x008) to flush them, and wait for
+STATUS bit 1 to clear. The other registers are read-only counters (the
+Sicily-SWD interface, section Registers).
+
+Each unit decodes a 12-bit byte address, so a 4 KB window on the chip's bus is
+enough for each unit. Words outside 0x000 to 0x028 answer with ERROR.
+
+Test access
+===========
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 13 13 59
+
+   * - Mode
+     - test_mode
+     - scan_en
+     - Effect
+   * - func
+     - 0
+     - 0
+     - Mission mode. core_clk and fabric_clk drive their domains.
+   * - shift
+     - 1
+     - 1
+     - every flop on test_clk through the root clock multiplexers, every clock
+       gate open, the scan chains shift
+   * - capture
+     - 1
+     - 0
+     - every flop on test_clk, the flops load their functional data and the
+       clock gates follow their enables. The tile root gates stay open through
+       test_mode.
+
+func and shift are the two timed modes. Capture has no constraints of its own
+(see What the views leave out).
+
+Test access controller
+----------------------
+
+Each unit has its own IEEE 1149.1 controller on test_clk, test_tms, test_tdi
+and test_tdo. The instruction register is 4 bits, captures 4'b0101 and holds
+IDCODE after reset. Data shifts in and out bit 0 first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 18 10 57
+
+   * - Code
+     - Instruction
+     - Length
+     - Data register
+   * - 4'b0001
+     - IDCODE
+     - 32
+     - captures 32'h1000_5D01
+   * - 4'b1000
+     - MBIST_CTRL
+     - 1
+     - the run bit. Capture-DR loads it and Update-DR sets it to the bit
+       shifted in.
+   * - 4'b1001
+     - MBIST_STATUS
+     - 9
+     - captures {fail[7:0], done}
+   * - 4'b1111 and all others
+     - BYPASS
+     - 1
+     - captures 0
+
+All 16 units return the same IDCODE. test_tdo is driven low outside Shift-IR
+and Shift-DR, never left floating, so the units' test_tdo pins cannot be wired
+together. Chain them (test_tdo to the next unit's test_tdi, with test_tms and
+test_clk shared) or select one at a time. test_tdo changes on the falling edge
+of test_clk.
+
+Memory test
+-----------
+
+MBIST runs March C- on all eight SRAMs of a unit in parallel, once on an all-0
+background and once on all-1, 5,120 operations a macro at one a core_clk
+cycle, so about 6 us at 850 MHz. It needs core_clk running and the core out of
+reset.
+
+1. Shift 1 into MBIST_CTRL. At the third core_clk edge after run rises, MBIST
+   becomes active. cl_ready falls and STATUS bit 4 is set.
+2. MBIST waits until the sequencer has finished its step and both the sequencer
+   and the arrival are idle, then takes the SRAMs. The packer keeps sending.
+3. After both passes the buffer is emptied. Rounds waiting in it, and a partial
+   round, are dropped without being counted. The rounds in the window and a
+   staged round are kept.
+4. Read MBIST_STATUS until done is 1. A 1 in fail[j] marks SRAM j as faulty.
+5. Shift 0 into MBIST_CTRL. done and fail clear, and cl_ready can rise again
+   from the second core_clk cycle after MBIST sees run fall.
+
+The test is therefore for a stopped stream. If run falls before done, the
+test is aborted and the buffer is still emptied, unless nothing had yet
+touched the SRAMs.
+
+The 16 units can run their tests together, but note the power. MBIST accesses
+every SRAM in every cycle, which at the specification's 1.5 mW per access a
+cycle is 12 mW a unit, against 0.4 mW at the workload. Neither the power nor
+the IR drop of the memory test has been analysed.
+
+Scan
+----
+
+The unit has full scan with muxed scan flops, six chains from scan_in[k] to
+scan_out[k] on the west edge, shifted on test_clk at up to 100 MHz. The test
+access controller, the reset synchronisers and the first stage of every
+synchroniser are off the chains. A lockup latch, open while its launching
+clock is low, stands wherever a chain passes from one clock tree to the next.
+
+The chains, as the layout's chain report of top route 5 gives them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 60 15 15
+
+   * - Chain
+     - Route
+     - Flops
+     - Lockup latches
+   * - 0
+     - 55 fabric_clk flops, 581 core_clk flops, tile 0 chains 0 to 3, tile 1
+       chain 0
+     - 4,882
+     - 3
+   * - 1
+     - 635 core_clk flops, tile 1 chains 1 to 3, tile 2 chains 0 and 1
+     - 4,881
+     - 2
+   * - 2
+     - 636 core_clk flops, tile 2 chains 2 and 3, tile 3 chains 0 to 2
+     - 4,882
+     - 2
+   * - 3
+     - 634 core_clk flops, tile 3 chain 3, tile 4 chains 0 to 3
+     - 4,881
+     - 2
+   * - 4
+     - tile 5 chains 0 to 3, tile 6 chains 0 and 1
+     - 5,095
+     - 1
+   * - 5
+     - tile 6 chains 2 and 3, tile 7 chains 0 to 3
+     - 5,096
+     - 1
+
+A pattern takes 5,096 shift cycles and one capture, about 51 us at 100 MHz.
+The split of the core_clk flops follows their placement, so it can move by a
+few flops from one build to the next.
+
+The kit's scan flops have only a QN output, so every flop passes the
+complement of the bit it holds. Whether a whole chain inverts also depends on
+the inverters and buffers the layout put between flops. Take each chain's
+polarity from the netlist, where the project's scan shift check traces it. On
+top route 5 it found chains 0, 2 and 5 true and chains 1, 3 and 4 inverted
+(release 1.0 sign-off run).
+
+The 16 units share one netlist, so one pattern set serves them all. The chip
+can broadcast scan_in to several units as long as it observes each unit's
+scan_out on its own.
+
+Power and IR drop
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 30 25
+
+   * - Figure
+     - Value
+     - Run
+   * - power at the workload, TT, with each tile at its own 3.28 mW and the
+       SRAM view's own 19.4 mW
+     - 47.1 mW (estimate)
+     - top route 4
+   * - full, quarter and idle load
+     - see the Sicily-SWD specification, section Power
+     -
+   * - static IR drop at the workload's power, VDD / VSS
+     - 1.00% / 0.99% (7.0 / 6.9 mV, estimate)
+     - top route 4
+   * - static IR drop at 1.25 x full load
+     - see the Sicily-SWD specification, section Power
+     -
+
+The full-, quarter- and idle-load figures and the drop at 1.25 times full load
+are kept in the specification's Power section, with the limits they are held
+to. The drop above is the unit's own, from the M9 feed points to the cells
+with ideal supplies at the bumps. The drop inside the tiles (0.165%, tile
+route 1) adds to it, and so do the chip's bumps, package and grid.
+
+Views
+=====
+
+``make handoff`` writes the views from the signed-off databases into
+``build/handoff/``, one folder a level. It reads each abstract and each timing
+view back into a test design before it ends, and a manifest lists every file
+with its size, checksum, run and commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 38 20 22
+
+   * - View
+     - Files of the unit (swd_top)
+     - Corners
+     - Made from
+   * - layout
+     - swd_top.gds
+     - one
+     - top route 5, with the tile of tile route 2 inside
+   * - abstract
+     - swd_top.lef
+     - one
+     - the database of top route 5
+   * - timing
+     - swd_top_slow.lib, swd_top_typical.lib, swd_top_fast.lib
+     - SS, TT, FF
+     - top route 5, func mode
+   * - netlist
+     - swd_top.v, with the scan chains, the tiles as instances
+     - one
+     - top route 5
+   * - parasitics
+     - swd_top_slow.spef, swd_top_typical.spef, swd_top_fast.spef
+     - one extraction
+     - top route 5
+   * - constraints
+     - swd_top_func.sdc, swd_top_shift.sdc
+     - func, shift
+     - the project's constraints, written out in one file a mode
+   * - databases
+     - swd_top.def, swd_top.odb
+     - one
+     - top route 5
+
+The tile's folder holds the same set for swd_tile (tile route 2), which the
+chip needs only for flat timing or for a netlist simulation of the unit.
+
+What the views leave out
+------------------------
+
+* The SRAMs are a placeholder. fakeram_256x128 comes as an abstract and a
+  typical-only timing model, and in the unit's GDS it is an empty cell, which
+  design rule and layout checks took as its LEF pins. The memory's layout and
+  models at every corner must come with the memory itself.
+* Because the SRAM model is typical only, the unit's slow and fast Liberty
+  views, every path through an SRAM (timed with a 10% derate), and every power
+  and IR figure that includes the SRAMs are estimates.
+* The Liberty views cover func mode only. Shift and capture are not in them,
+  and the shift constraints stand alone for shift.
+* Capture (test_mode = 1, scan_en = 0) is timed by no mode. Its paths on one
+  domain use the same trees as in func, but the paths between the former
+  core_clk and fabric_clk flops run on one clock there and their hold has
+  never been checked. Patterns that capture across those crossings should be
+  masked until it is.
+* The constraints take their reference clock arrival from the sign-off tool's
+  helper (at_mean_arrival), which is not part of the hand-off. Elsewhere,
+  replace it with the mean arrivals in the insertion delay table.
+* The kit has one set of extraction rules, so the three SPEF files hold the
+  same extraction, and the corners differ only in their cells.
+* The kit has no LVS deck. The LVS check traced the GDS metal to the cells'
+  pins with no device extraction, and took the tile as its pins.
+* Design rules were checked on a drawn sample of the die (327 of 1,632
+  windows). 263,414 markers in 16 rules that the kit's stock blocks also break
+  were not judged.
+* IR drop is static only. Dynamic drop, electromigration and glitch power were
+  not analysed.
+* The tile's own hold margin is 4.8 ps (tile route 2), at a lane port against
+  its -10 ps budget. Flat timing of the unit keeps more than 80 ps there (run
+  record, flat timing trace).
+* Every unit returns the same IDCODE, and test_tdo is driven low outside
+  shift rather than released, so the units' test_tdo pins cannot be wired
+  together.
+
+Nothing has been run at chip level yet. No placement of 16 units, no abutment
+with the neighbour blocks (neither design rules nor timing), no IR analysis
+with the chip's bumps and package, and no timing of the AHB bus or the test
+chain across the units.
