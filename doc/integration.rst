@@ -246,7 +246,7 @@ The chip sees each unit as one clock sink per clock pin. The table gives the
 delay from the pin to the unit's registers, midway between early and late
 arrival, so that the chip can balance the 16 units and their neighbours.
 
-.. list-table:: Clock arrival after the pin (ps), top route 4
+.. list-table:: Clock arrival after the pin (ps), top route 5
    :header-rows: 1
    :widths: 40 15 15 15 15
 
@@ -256,9 +256,9 @@ arrival, so that the chip can balance the 16 units and their neighbours.
      - FF
      - Source
    * - core_clk, mean over the unit's own registers (port budgets refer to it)
-     - 495.5
-     - 369.5
-     - 297.3
+     - 515.0
+     - 380.0
+     - 303.5
      - sign-off
    * - core_clk, tile registers (tile pin plus the tile's own tree)
      - 516 to 521
@@ -271,19 +271,19 @@ arrival, so that the chip can balance the 16 units and their neighbours.
      - 237 to 252
      - flow's final report
    * - fabric_clk, mean over the bus registers
-     - 161.8
-     - 115.8
-     - 90.3
+     - 192.5
+     - 138.7
+     - 108.2
      - sign-off
    * - test_clk, mean over the test access controller
-     - 540.9
-     - 399.5
-     - 318.4
+     - 567.0
+     - 416.7
+     - 330.3
      - sign-off
    * - test_clk in shift, mean over every flop
-     - 593.9
-     - 442.5
-     - 356.1
+     - 614.1
+     - 454.2
+     - 363.5
      - sign-off
 
 The registers behind the link ports see core_clk within 18.4 ps of the mean
@@ -612,16 +612,16 @@ Power and IR drop
    * - Figure
      - Value
      - Run
-   * - power at the workload, TT, with each tile at its own 3.28 mW and the
-       SRAM view's own 19.4 mW
-     - 47.1 mW (estimate)
-     - top route 4
+   * - power at full load, TT, with each tile at its own 5.44 mW and the
+       SRAM view's own power
+     - 64.4 mW (estimate)
+     - top route 5, release 1.0 sign-off
    * - full, quarter and idle load
      - see the Sicily-SWD specification, section Power
      -
-   * - static IR drop at the workload's power, VDD / VSS
-     - 1.00% / 0.99% (7.0 / 6.9 mV, estimate)
-     - top route 4
+   * - static IR drop at full-load power, VDD / VSS
+     - 1.08% / 1.00% (7.6 / 7.0 mV, estimate)
+     - top route 5, release 1.0 sign-off
    * - static IR drop at 1.25 x full load
      - see the Sicily-SWD specification, section Power
      -
@@ -629,8 +629,8 @@ Power and IR drop
 The full-, quarter- and idle-load figures and the drop at 1.25 times full load
 are kept in the specification's Power section, with the limits they are held
 to. The drop above is the unit's own, from the M9 feed points to the cells
-with ideal supplies at the bumps. The drop inside the tiles (0.165%, tile
-route 1) adds to it, and so do the chip's bumps, package and grid.
+with ideal supplies at the bumps. The drop inside the tiles (0.27% at full load, tile
+route 2) adds to it, and so do the chip's bumps, package and grid.
 
 Views
 =====

@@ -1,10 +1,11 @@
 name,figure,value
+swd_tile,bench_full_load_round_cycles,64
 swd_tile,bench_idle_from_ns,5000
 swd_tile,bench_idle_to_ns,15000
 swd_tile,bench_round_cycles,64
 swd_tile,bench_sram_accesses_per_kcycle,31
-swd_tile,bench_steady_from_ns,3343
-swd_tile,bench_steady_to_ns,24046
+swd_tile,bench_steady_from_ns,3549
+swd_tile,bench_steady_to_ns,24173
 swd_tile,cell_area_um2,4541.96
 swd_tile,core_area_um2,6986.33
 swd_tile,die_area_um2,7412.18
@@ -12,27 +13,28 @@ swd_tile,excepted_endpoints,0
 swd_tile,exceptions,4
 swd_tile,hold_slack_ns,0.004799
 swd_tile,period_ns,1.176
-swd_tile,power_mw,3.2801
+swd_tile,power_mw,5.43932
 swd_tile,setup_slack_ns,0.046187
 swd_tile,synth_cells,31961
 swd_tile,timed_endpoints,16004
 swd_tile,wire_length_um,222869
+swd_top,bench_full_load_round_cycles,64
 swd_top,bench_idle_from_ns,5000
 swd_top,bench_idle_to_ns,15000
 swd_top,bench_round_cycles,64
 swd_top,bench_sram_accesses_per_kcycle,31
-swd_top,bench_steady_from_ns,3343
-swd_top,bench_steady_to_ns,24046
-swd_top,cell_area_um2,2151.28
+swd_top,bench_steady_from_ns,3549
+swd_top,bench_steady_to_ns,24173
+swd_top,cell_area_um2,2256.82
 swd_top,core_area_um2,79452
 swd_top,die_area_um2,161928
-swd_top,excepted_endpoints,330
-swd_top,exceptions,40
-swd_top,hold_slack_ns,0.007286
+swd_top,excepted_endpoints,332
+swd_top,exceptions,42
+swd_top,hold_slack_ns,0.007435
 swd_top,max_delays_ns,6.176
 swd_top,period_ns,1.176
-swd_top,power_mw,47.074
-swd_top,setup_slack_ns,0.147093
+swd_top,power_mw,64.4423
+swd_top,setup_slack_ns,0.128149
 swd_top,synth_cells,6493
-swd_top,timed_endpoints,30746
-swd_top,wire_length_um,519089
+swd_top,timed_endpoints,30712
+swd_top,wire_length_um,526957

@@ -188,3 +188,33 @@ tree. Commits are those of the RTL and scripts that the run used.
      - 0
      - 2,207 (own cells, flow)
      - 4ca3a53
+   * - Release 1.0 sign-off
+     - tile
+     - clean checkout, sign-off SIGNOFF PASS; release run SIGNOFF PASS
+     - +46.2
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 4,542
+     - 0724e2f
+   * - Release 1.0 sign-off
+     - top
+     - clean checkout, sign-off SIGNOFF PASS (second run, after the hop's bound)
+     - +128.1
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 2,257 (own cells)
+     - 48e1cb9
+   * - Release 1.0 sign-off, own checks
+     - unit
+     - scan shift, reset, flat timing, metrics, power, IR margin: all pass
+     - +46.2 (flat)
+     - 0
+     - +7.4 (flat, FF)
+     - n/a
+     - n/a
+     - n/a
+     - 0724e2f, flat timing 48e1cb9
