@@ -199,7 +199,7 @@ on the unit:
      - each pad lands on the M9 strap of its own net under it
 
 Every pad covers at least one strap of each net, because the straps of one
-net repeat every 12.5 um and a pad spans 16 um. The IR analysis of top route 4
+net repeat every 12.5 um and a pad spans 16 um. The IR analysis of top route 5
 fed each net only at the pads of this pattern, at points 2 um apart along the
 strap under each pad (280 points a net). The unit expects the chip's bumps on
 exactly these 70 sites and nets. Other sites or another pattern would still
@@ -319,28 +319,28 @@ outside may use, with a minimum of 0.
    * - Ports
      - Clock
      - Outside
-     - Signed-off margin (top route 4)
+     - Signed-off margin (top route 5)
    * - cl_valid, cl_first, cl_data, pf_ready
      - core_clk
      - 470 ps
-     - setup +147.1 ps at SS (cl_valid, the unit's worst path)
+     - setup +144.2 ps at SS (pf_ready), hold +34.0 ps at FF (cl_first)
    * - cl_ready, pf_valid, pf_first, pf_data
      - core_clk
      - 470 ps
-     - setup +371.9 ps at SS (pf_valid), hold +51.9 ps at FF (pf_data[46])
+     - setup +283.3 ps at SS (pf_valid), hold +48.0 ps at FF (pf_data[11])
    * - ahb\_ inputs and outputs
      - fabric_clk
      - 1,000 ps
-     - not reported alone, at least the unit's worst (setup +147.1 ps,
-       hold +7.3 ps)
+     - setup +393.4 ps at SS (ahb_haddr[11]), hold +13.7 ps at FF
+       (ahb_hwrite)
    * - test_tms, test_tdi, test_tdo
      - test_clk
      - 2,000 ps
-     - setup +2.79 ns at SS in shift (test_tdo)
+     - setup +2.76 ns at SS (test_tdo), hold +21.3 ps at FF (test_tdi)
    * - scan_in, scan_out, in shift
      - test_clk
      - 2,000 ps
-     - not reported alone, at least the unit's worst
+     - setup +7.27 ns at SS (scan_out[5]), hold +12.4 ps at FF (scan_in[0])
    * - scan_en, test_mode
      - none
      - static
@@ -348,7 +348,10 @@ outside may use, with a minimum of 0.
    * - core_rst_n, fabric_rst_n, test_rst_n
      - none
      - asynchronous
-     - recovery at the core reset synchroniser +985 ps at SS
+     - recovery at the core reset synchroniser +913.7 ps at SS
+
+The margins are the worst port paths in the per-endpoint slack tables of the
+top's sign-off run, in the functional mode except for the scan ports.
 
 For the link, 470 ps of the 1,176 ps cycle is the neighbour's. It covers the
 neighbour's clock to output and logic, the wire to the pin, and any skew
@@ -356,7 +359,7 @@ between the neighbour's clock and the unit's mean arrival. With the neighbours
 abutting, the wire is short, and the unit keeps the other 671 ps (after the
 35 ps uncertainty) for its own side. Hold is the tighter side. The unit takes
 its input data as changing no earlier than its mean arrival, and a neighbour
-that captures the unit's outputs later than that mean uses up the 51.9 ps of
+that captures the unit's outputs later than that mean uses up the 48.0 ps of
 output hold margin, together with its own hold time.
 
 The AHB ports share the 2,000 ps fabric_clk cycle half and half. The chip's
@@ -472,8 +475,12 @@ Modes
        clock gates follow their enables. The tile root gates stay open through
        test_mode.
 
-func and shift are the two timed modes. Capture has no constraints of its own
-(see What the views leave out).
+func and shift are the sign-off modes. Capture is timed by the project's flat
+timing check of the unit, at SS and FF, with every flop on test_clk and the
+functional crossings timed as ordinary paths. The test_clk tree reaches both
+root multiplexers balanced, so the crossings keep at least 71.5 ps of hold at
+SS and 30.2 ps at FF, and capture needs no masks. The worst capture hold is
++7.4 ps at FF, on a scan input, as in shift (run record, capture timing).
 
 Test access controller
 ----------------------
@@ -692,11 +699,6 @@ What the views leave out
   and IR figure that includes the SRAMs are estimates.
 * The Liberty views cover func mode only. Shift and capture are not in them,
   and the shift constraints stand alone for shift.
-* Capture (test_mode = 1, scan_en = 0) is timed by no mode. Its paths on one
-  domain use the same trees as in func, but the paths between the former
-  core_clk and fabric_clk flops run on one clock there and their hold has
-  never been checked. Patterns that capture across those crossings should be
-  masked until it is.
 * The constraints take their reference clock arrival from the sign-off tool's
   helper (at_mean_arrival), which is not part of the hand-off. Elsewhere,
   replace it with the mean arrivals in the insertion delay table.

@@ -698,7 +698,9 @@ test_mode = 1 and scan_en = 1, and the root clock_mux of core_clk and of
 fabric_clk passes test_clk, so all flops shift on test_clk. Each root
 clock_mux is built from kit cells (an inverter and an AO22), so a constant
 test_mode leaves exactly one clock through it and case analysis alone selects
-the clock of each mode.
+the clock of each mode. Capture (test_mode = 1, scan_en = 0) is no sign-off
+mode, but the flat timing of the unit times it as well, because the
+functional crossings become paths on one clock there.
 
 Setup is checked at the slow corner (SS, 0.63 V, 100 C) and hold at the slow
 and fast corners, with 35 ps setup and 8 ps hold uncertainty and 5% OCV in

@@ -162,22 +162,61 @@ if {[string trim $unconstrained_log] eq ""} {
     error "check_setup not understood:\n$unconstrained_log"
 }
 
+# Masked capture endpoints
+# Capture pulses every flop from test_clk, so each functional crossing becomes a
+# path on one clock whose two ends sit on different trees. Pattern generation
+# masks the flops that capture a crossing, so a miss there is listed, not failed.
+# They are the endpoints of the crossings' hold exceptions in functional mode.
+set masked [dict create]
+if {$mode eq "capture"} {
+    set channel [open [readable $::env(CROSSINGS_SDC)]]
+    set crossings [read $channel]
+    close $channel
+    set patterns [regexp -all -inline -line -- {^set_false_path -hold(?: .*)? -to \[get_pins (\{[^\}]+\}|\S+)\]} $crossings]
+    if {![llength $patterns]} {
+        error "no crossing endpoints found in $::env(CROSSINGS_SDC)"
+    }
+    foreach {- pattern} $patterns {
+        set pins [get_pins -quiet [string trim $pattern "{}"]]
+        if {![llength $pins]} {
+            error "crossing endpoint $pattern matches no pin"
+        }
+        foreach pin $pins {
+            dict set masked [get_full_name $pin] 1
+        }
+    }
+}
+
 # Slack
 set checks [dict get {slow {setup max hold min} fast {hold min}} $corner]
 set summary {}
 set failed {}
+set masked_misses {}
 foreach {check side} $checks {
     set worst [worst_slack -$side]
     set total [total_negative_slack -$side]
     set endpoints [dict create]
+    set masked_endpoints [dict create]
     foreach path_end [find_timing_paths -path_delay $side -slack_max -0.001 \
                           -group_path_count 1000000 -endpoint_path_count 1] {
-        dict set endpoints [get_full_name [get_property $path_end endpoint]] 1
+        set name [get_full_name [get_property $path_end endpoint]]
+        if {[dict exists $masked $name]} {
+            dict set masked_endpoints $name [get_property $path_end slack]
+        } else {
+            dict set endpoints $name 1
+        }
     }
     set violating [dict size $endpoints]
-    lappend summary [format "%-6s %-6s %-6s %10.1f %12.1f %9d %13d" \
+    set line [format "%-6s %-6s %-6s %10.1f %12.1f %9d %13d" \
         $corner $mode $check $worst $total $violating $unconstrained]
-    if {$worst < 0 || $violating > 0} {
+    if {[dict size $masked_endpoints]} {
+        append line [format "  +%d masked" [dict size $masked_endpoints]]
+        dict for {name slack} $masked_endpoints {
+            lappend masked_misses [format "%-6s %8.1f  %s" $check $slack $name]
+        }
+    }
+    lappend summary $line
+    if {$violating > 0 || ($worst < 0 && ![dict size $masked_endpoints])} {
         lappend failed "$check WNS [format %.1f $worst] ps at $violating endpoints"
     }
 }
@@ -202,6 +241,11 @@ foreach name $reference_pins {
 puts $channel "\n[format "%-6s %-6s %-6s %10s %12s %9s %13s" corner mode check WNS TNS violating unconstrained]"
 puts $channel [join $summary \n]
 puts $channel "(ps)\n"
+if {$mode eq "capture"} {
+    puts $channel "Masked in capture: [llength $masked_misses] misses at endpoints of functional crossings ([dict size $masked] such pins)"
+    puts $channel [join [lsort -real -index 1 $masked_misses] \n]
+    puts $channel ""
+}
 puts $channel $unconstrained_log
 close $channel
 
@@ -225,6 +269,19 @@ foreach {check side} $checks {
             -format end -digits 1 >> $report
         report_checks -path_delay $side {*}$through -group_path_count 1 -format full_clock_expanded \
             -fields {fanout capacitance slew} -digits 1 >> $report
+    }
+}
+
+if {$mode eq "capture"} {
+    set crossing_pins [get_pins [dict keys $masked]]
+    foreach {check side} $checks {
+        set channel [open $report a]
+        puts $channel "\n# Worst $check paths into the crossings' endpoints"
+        close $channel
+        report_checks -path_delay $side -to $crossing_pins -group_path_count 5 -endpoint_path_count 1 \
+            -format end -digits 1 >> $report
+        report_checks -path_delay $side -to $crossing_pins -group_path_count 1 -format full_clock_expanded \
+            -digits 1 >> $report
     }
 }
 
