@@ -26,13 +26,15 @@ FLAT_TILE_NETLIST ?= $(TILE_BUILD)/final.v
 FLAT_TILE_SPEF ?= $(FLAT_SIGNOFF)/swd_tile/parasitics/$$kit.spef
 FLAT_SDC_func ?= constraints/swd_top/func.sdc
 FLAT_SDC_shift ?= constraints/swd_top/shift.sdc
-FLAT_RUNS = slow_func slow_shift fast_func fast_shift
+FLAT_SDC_capture ?= constraints/swd_top/capture.sdc
+FLAT_CROSSINGS ?= constraints/swd_top/crossings.sdc
+FLAT_RUNS = slow_func slow_shift fast_func fast_shift slow_capture fast_capture
 FLAT_LAYOUTS = $(TILE_BUILD)/final.def:$(FLAT_SIGNOFF)/swd_tile/report.json \
 	$(TOP_BUILD)/final.def:$(FLAT_SIGNOFF)/swd_top/report.json
 FLAT_TIMER_SETTINGS = set_joint_inputs 0
 
 FLAT_TIMING = TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) TILE_NETLIST=$(FLAT_TILE_NETLIST) \
-	TILE_SPEF=$(FLAT_TILE_SPEF) TIMER_SETTINGS="$(FLAT_TIMER_SETTINGS)" OUT=$(TIMING_DIR) \
+	TILE_SPEF=$(FLAT_TILE_SPEF) TIMER_SETTINGS="$(FLAT_TIMER_SETTINGS)" CROSSINGS_SDC=$(FLAT_CROSSINGS) OUT=$(TIMING_DIR) \
 	$(CHECKS_RUN) flow/checks/flat_timing.tcl
 
 flat-timing:
@@ -50,7 +52,7 @@ flat-timing:
 	for run in $(FLAT_RUNS); do \
 	    corner=$${run%_*}; mode=$${run#*_}; \
 	    case $$corner in slow) kit=SS;; fast) kit=FF;; esac; \
-	    case $$mode in func) sdc=$(FLAT_SDC_func);; shift) sdc=$(FLAT_SDC_shift);; esac; \
+	    case $$mode in func) sdc=$(FLAT_SDC_func);; shift) sdc=$(FLAT_SDC_shift);; capture) sdc=$(FLAT_SDC_capture);; esac; \
 	    echo "$(TIMING_DIR)/$$run.log"; \
 	    if ! CORNER=$$corner MODE=$$mode SDC_FILE=$$sdc $(FLAT_TIMING) > $(TIMING_DIR)/$$run.log 2>&1; then \
 	        failed=$$((failed + 1)); tail -3 $(TIMING_DIR)/$$run.log; \
