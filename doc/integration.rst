@@ -678,7 +678,8 @@ with its size, checksum, run and commit.
    * - constraints
      - swd_top_func.sdc, swd_top_shift.sdc
      - func, shift
-     - the project's constraints, written out in one file a mode
+     - the project's constraints, one file a mode, with the reference
+       registers resolved on top route 5
    * - databases
      - swd_top.def, swd_top.odb
      - one
@@ -699,9 +700,17 @@ What the views leave out
   and IR figure that includes the SRAMs are estimates.
 * The Liberty views cover func mode only. Shift and capture are not in them,
   and the shift constraints stand alone for shift.
-* The constraints take their reference clock arrival from the sign-off tool's
-  helper (at_mean_arrival), which is not part of the hand-off. Elsewhere,
-  replace it with the mean arrivals in the insertion delay table.
+* The shipped constraints stand alone. Each clock's port delays count from
+  the clock pin of one register (-reference_pin), the register nearest the
+  clock's mean arrival at SS, TT and FF together on the final layout. Another
+  reference register with the same arrival can still move a port's slack by a
+  few picoseconds, because it shares a different part of the tree with the
+  port registers. The files hold for these layouts only and must be resolved
+  again after any change to a clock tree. They were read back in the layout
+  tool's timer only, where they give the same port slack as the project's
+  constraints. In OpenSTA, an input delay that has
+  a reference pin should not be replaced or unset, because the timer can fail
+  some time after that.
 * The kit has one set of extraction rules, so the three SPEF files hold the
   same extraction, and the corners differ only in their cells.
 * The kit has no LVS deck. The LVS check traced the GDS metal to the cells'

@@ -25,8 +25,9 @@ NOTES = (
      "Functional mode only, from the func constraints without port drivers and loads. "
      "Scan shift is timed by the shift constraints alone."),
     ("*_func.sdc *_shift.sdc",
-     "Each sources the sign-off's clock-arrival helper (/opt/signoff/sdc.tcl) for "
-     "at_mean_arrival, which is not part of the hand-off."),
+     "Each stands alone. Port delays count from one register's clock pin for each clock, "
+     "the register nearest the mean clock arrival at the slow, typical and fast corners "
+     "of the final layout."),
 )
 
 
