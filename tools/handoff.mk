@@ -13,7 +13,7 @@ TOP_RUN_COMMIT ?= $(shell git rev-parse --short HEAD)
 
 HANDOFF_PNR = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(HANDOFF_THREADS) taskset -c $(HANDOFF_CPUS) laypnr -exit
 
-.PHONY: handoff-views handoff-tile handoff-top handoff-check handoff-manifest
+.PHONY: handoff-views handoff-tile handoff-top handoff-sdc handoff-check handoff-sdc-check handoff-manifest
 
 handoff-views: handoff-tile handoff-top
 
@@ -40,16 +40,33 @@ define handoff_level
 	$(call run,CORNER=fast $(3) flow/$(1)/abstract.tcl,$(HANDOFF_WORK)/logs/$(1)_fast.log,)
 	cp $(HANDOFF_WORK)/$(1)/$(1).lef $(HANDOFF_WORK)/$(1)/$(1)_slow.lib $(HANDOFF_WORK)/$(1)/$(1)_typical.lib \
 	    $(HANDOFF_WORK)/$(1)/$(1)_fast.lib $(HANDOFF)/$(1)/
-	$(call inline_sdc,constraints/$(1)/func.sdc,$(HANDOFF)/$(1)/$(1)_func.sdc)
-	$(call inline_sdc,constraints/$(1)/shift.sdc,$(HANDOFF)/$(1)/$(1)_shift.sdc)
+	$(call handoff_sdc,$(1),$(2),func,$(4))
+	$(call handoff_sdc,$(1),$(2),shift,$(4))
+endef
+
+# One mode's constraints as one file, with the project's own sourced files
+# copied in, then with the helper's reference registers resolved on the final
+# layout, so that the shipped file loads in any timer.
+# $(call handoff_sdc,DESIGN,BUILD,MODE,RUN)
+define handoff_sdc
+	@mkdir -p $(HANDOFF)/$(1) $(HANDOFF_WORK)/$(1)
+	$(call inline_sdc,constraints/$(1)/$(3).sdc,$(HANDOFF_WORK)/$(1)/$(1)_$(3)_helper.sdc)
+	$(call run,DESIGN=$(1) MODE=$(3) RUN="$(4)" DATABASE=$(2) TILE_VIEWS=$(TILE_BUILD) SOURCE_SDC=$(HANDOFF_WORK)/$(1)/$(1)_$(3)_helper.sdc OUT_SDC=$(HANDOFF)/$(1)/$(1)_$(3).sdc TIMER_SETTINGS="$(FLAT_TIMER_SETTINGS)" $(HANDOFF_PNR) flow/common/handoff_sdc.tcl,$(HANDOFF_WORK)/logs/$(1)_$(3)_sdc.log,$(HANDOFF)/$(1)/$(1)_$(3).sdc)
 endef
 
 handoff-tile:
-	$(call handoff_level,swd_tile,$(TILE_BUILD),BUILD=$(HANDOFF_WORK)/swd_tile ABSTRACT_SOURCE=6_final $(HANDOFF_PNR))
+	$(call handoff_level,swd_tile,$(TILE_BUILD),BUILD=$(HANDOFF_WORK)/swd_tile ABSTRACT_SOURCE=6_final $(HANDOFF_PNR),$(TILE_RUN))
 
 # The top's views link the tile's own views of the same corner.
 handoff-top:
-	$(call handoff_level,swd_top,$(TOP_BUILD),BUILD=$(HANDOFF_WORK)/swd_top TILE_VIEWS=$(TILE_BUILD) $(HANDOFF_PNR))
+	$(call handoff_level,swd_top,$(TOP_BUILD),BUILD=$(HANDOFF_WORK)/swd_top TILE_VIEWS=$(TILE_BUILD) $(HANDOFF_PNR),$(TOP_RUN))
+
+# The shipped constraints alone, from the signed-off databases
+handoff-sdc:
+	$(call handoff_sdc,swd_tile,$(TILE_BUILD),func,$(TILE_RUN))
+	$(call handoff_sdc,swd_tile,$(TILE_BUILD),shift,$(TILE_RUN))
+	$(call handoff_sdc,swd_top,$(TOP_BUILD),func,$(TOP_RUN))
+	$(call handoff_sdc,swd_top,$(TOP_BUILD),shift,$(TOP_RUN))
 
 # Read-back: each abstract placed in a scratch die, each timing view linked
 # into a wrapper and timed under the specification's budgets. A session passes
@@ -74,6 +91,34 @@ handoff-check:
 	        >> $(HANDOFF_CHECKS)/summary.txt; \
 	done; \
 	cat $(HANDOFF_CHECKS)/summary.txt; \
+	constraints=0; $(MAKE) --no-print-directory handoff-sdc-check || constraints=1; \
+	test $$failed -eq 0 -a $$constraints -eq 0
+
+# Read-back of the shipped constraints: each level and mode timed under the
+# project's constraints with the helper and the corners that resolved the
+# shipped file, then under the shipped file at the slow corner in a session
+# that never loads the helper, and the port slack at the slow corner compared.
+handoff-sdc-check:
+	@mkdir -p $(HANDOFF_CHECKS)
+	@rm -f $(HANDOFF_CHECKS)/*_sdc_* $(HANDOFF_CHECKS)/sdc_summary.txt
+	@failed=0; \
+	for run in swd_tile:func swd_tile:shift swd_top:func swd_top:shift; do \
+	    design=$${run%:*}; mode=$${run#*:}; \
+	    if [ $$design = swd_tile ]; then database=$(TILE_BUILD); else database=$(TOP_BUILD); fi; \
+	    for role in original standalone; do \
+	        if [ $$role = original ]; then sdc=constraints/$$design/$$mode.sdc; corners="slow typical fast"; \
+	        else sdc=$(HANDOFF)/$$design/$${design}_$$mode.sdc; corners=slow; fi; \
+	        stem=$(HANDOFF_CHECKS)/$${design}_sdc_$${mode}; log=$${stem}_$$role.log; \
+	        echo "$$log"; \
+	        if DESIGN=$$design MODE=$$mode ROLE=$$role SDC_FILE=$$sdc CORNERS="$$corners" DATABASE=$$database TILE_VIEWS=$(TILE_BUILD) \
+	            RESULTS=$${stem}_$$role.txt ORIGINAL=$${stem}_original.txt TIMER_SETTINGS="$(FLAT_TIMER_SETTINGS)" \
+	            $(HANDOFF_PNR) flow/checks/handoff_sdc.tcl > $$log 2>&1 && grep -q "^SDC CHECK PASS" $$log; then result=PASS; \
+	        else result=FAIL; failed=$$((failed + 1)); grep "^FAIL:" $$log | head -5; tail -2 $$log; fi; \
+	        printf "%-4s %-9s %-6s %-10s %s\n" $$result $$design $$mode $$role \
+	            "$$(grep -h '^reference' $${stem}_$$role.txt 2>/dev/null | cut -d' ' -f2- | tr '\n' ' ')" >> $(HANDOFF_CHECKS)/sdc_summary.txt; \
+	    done; \
+	done; \
+	cat $(HANDOFF_CHECKS)/sdc_summary.txt; \
 	test $$failed -eq 0
 
 handoff-manifest:
