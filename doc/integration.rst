@@ -547,7 +547,11 @@ touched the SRAMs.
 The 16 units can run their tests together, but note the power. MBIST accesses
 every SRAM in every cycle, which at the specification's 1.5 mW per access a
 cycle is 12 mW a unit, against 0.4 mW at the workload. Neither the power nor
-the IR drop of the memory test has been analysed.
+the IR drop of the memory test has been simulated. The IR margin case counts
+every SRAM at 1.5 mW and every other cell at 1.25 times its full-load power,
+and static drop adds linearly over the loads, so a memory test with the tiles
+idle stays below that case's 13.62 mV. The one share that this bound leaves
+out is that of the MBIST controller itself, which is idle at full load.
 
 Scan
 ----
@@ -716,7 +720,7 @@ What the views leave out
 * The kit has no LVS deck. The LVS check traced the GDS metal to the cells'
   pins with no device extraction, and took the tile as its pins.
 * Design rules were checked on a drawn sample of the die (327 of 1,632
-  windows). 263,414 markers in 16 rules that the kit's stock blocks also break
+  windows). 265,934 markers in 17 rules that the kit's stock blocks also break
   were not judged.
 * IR drop is static only. Dynamic drop, electromigration and glitch power were
   not analysed.

@@ -107,9 +107,28 @@ flat timing            PASS: setup +46.2 ps at SS (func), hold +28.8 ps at SS
                        and +7.4 ps at FF, shift setup +913.6 ps
 =====================  ======================================================
 
-Not run
--------
+Top, release run
+----------------
 
-The top's release run (``make release-top``) was not run: it needs the top's
-recorded figures and takes about as long as the recorded run, which ended
-too late for it in this session.
+The top's release run (``make release-top``, eight jobs, 90 minutes) was made
+from the working checkout at e5829a0 on the same build, against the record of
+the second run, with the lock compared::
+
+    PASS  lock, size, structure, design, equiv, rtl, bench, gatesim, coverage,
+          mutants, placement, crossings, lvs, grid, electrical, parasitics,
+          slack, corners, drc, clocks, constrained, exceptions, sdc, macros,
+          power, ir, routing, levels, goals, record
+    SIGNOFF PASS swd_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Its figures equal the recorded run's (setup +128.1 ps, hold +7.4 ps at FF,
+64.44 mW, IR 1.08% VDD and 1.00% VSS, mutants 27 of 30 and 19 of 20), and the
+record check found all 22 recorded figures within their tolerances. Both
+levels have now passed their release runs, so release 1.0 is signed off.
+
+Later own checks
+----------------
+
+After the release runs, flat timing gained capture sessions at SS and FF (run
+record, capture timing) and passed on the same build, with nothing to mask.
+``make handoff`` then rebuilt every view with constraints that stand alone,
+and all 8 view read-backs and the 8 constraint read-backs passed.

@@ -218,3 +218,23 @@ tree. Commits are those of the RTL and scripts that the run used.
      - n/a
      - n/a
      - 0724e2f, flat timing 48e1cb9
+   * - Release 1.0, top release run
+     - top
+     - release run SIGNOFF PASS (30 passed, lock and record compared)
+     - +128.1
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 2,257 (own cells)
+     - 48e1cb9, run at e5829a0
+   * - Capture timing
+     - unit
+     - flat timing with capture sessions: pass, nothing to mask
+     - +46.2 (flat)
+     - 0
+     - +7.4 (flat, FF, capture too)
+     - n/a
+     - n/a
+     - n/a
+     - 61e520e
