@@ -132,3 +132,22 @@ After the release runs, flat timing gained capture sessions at SS and FF (run
 record, capture timing) and passed on the same build, with nothing to mask.
 ``make handoff`` then rebuilt every view with constraints that stand alone,
 and all 8 view read-backs and the 8 constraint read-backs passed.
+
+Second clean checkout
+---------------------
+
+``make signoff`` ran once more in a fresh clone of commit 8c51871 with an empty
+``build/``, to show that the release's commit alone reproduces it. Both levels
+rebuilt to the same final DEF and GDS checksums as the release (top DEF
+5dfa8c02..., tile DEF 9749e486...). All 10 steps passed in 2 hours 7 minutes::
+
+    SIGNOFF PASS swd_tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS swd_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+    10 of 10 passed
+
+Both runs with ``--record`` left ``runs/signoff.csv`` unchanged. The own checks
+gave the release's figures again: flat timing in func, shift and capture
+(setup +46.2 ps, hold +28.8 ps at SS and +7.4 ps at FF), idle 2.32% and
+quarter load 28.29%, and IR at 1.25 x full load 13.62 mV VDD and 13.32 mV VSS
+of 21.0 mV. As before, the clone stood outside the workspace, so the lock was
+not compared there. It was compared in the release runs.

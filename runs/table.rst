@@ -238,3 +238,13 @@ tree. Commits are those of the RTL and scripts that the run used.
      - n/a
      - n/a
      - 61e520e
+   * - Release 1.0, second clean checkout
+     - unit
+     - make signoff: both levels SIGNOFF PASS, own checks pass, same DEF and GDS
+     - +128.1 (top), +46.2 (tile)
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 2,257 (top own cells), 4,542 (tile)
+     - 8c51871
