@@ -359,7 +359,8 @@ no effect, and ahb_hburst and ahb_hprot are not used.
      - reads 0
      - [0] writing 1 requests a flush. Writing 0 has no effect. Writing 1
        while STATUS[1] is set asks for one more flush, which starts once the
-       current handshake has finished.
+       current handshake has finished. [1] writing 1 clears LONGEST_STEP and
+       FULLEST_BUFFER (release 1.1). A write with both bits set does both.
    * - 0x00C
      - STATUS
      - RO
@@ -408,6 +409,7 @@ CONFIG resets with the fabric side. ROUNDS_IN to PARITY_FAULTS are 32 bits
 wide and wrap. Each is built from four 8-bit segments loaded on one edge, so a
 snapshot never holds half a carry. LONGEST_STEP and FULLEST_BUFFER read
 zero-extended, and each takes a new value only when it is strictly larger.
+Only a core reset or a clear (CONTROL[1]) takes them back down.
 
 A COMMIT can report up to eight faults at once, and PARITY_FAULTS takes them
 one a cycle. A snapshot may therefore lag it by up to 8 cycles, and it is
@@ -435,9 +437,44 @@ exact once the links are quiet.
    * - 4
      - MBIST active
      - MBIST holds the buffer
+   * - 5
+     - clear busy
+     - a clear has been requested and its handshake has not yet finished
+       (release 1.1)
 
 Bits 0, 2 and 4 come from the core through two-flop synchronisers and lag it
-by two fabric_clk cycles. The other bits read 0.
+by two fabric_clk cycles. The other bits read 0. Bits 1, 3 and 5 are set by
+the write itself, so a STATUS read right behind the write already sees them.
+
+Clearing the maxima
+-------------------
+
+The five wrapping counters measure an interval by taking differences, but the
+two maxima can only grow. From release 1.1 software measures them over an
+interval of its own by writing 1 to CONTROL[1] at its start. The clear takes
+the same path as a flush: the fabric side raises a request to the core, the
+core acts on it and acknowledges, and STATUS[5] is set from the write until
+the acknowledge has returned to 0.
+
+The clear acts in one core_clk cycle, the first in which the core sees the
+synchronised request (call it cycle C). At the end of C, LONGEST_STEP takes
+the length of a step whose COMMIT is in C, or 0 if none is, and
+FULLEST_BUFFER takes the number of rounds pending in C. From the next cycle on
+both again take only strictly larger values. So a step is counted in the new
+interval when its COMMIT comes in C or later, even if its GROW came before the
+clear, and FULLEST_BUFFER never reads below the rounds pending at C. The five
+wrapping counters are not touched.
+
+For example, with 40 rounds pending, a clear leaves FULLEST_BUFFER at 40. If
+the buffer then drains to 3 and fills again to 12, the next read returns 40.
+A counter read after a clear therefore reads 0 in FULLEST_BUFFER only when the
+buffer was empty at C and has stayed empty.
+
+A counter read whose address phase comes after the clear write's address
+phase, back to back or later, waits until the clear has acted before it asks
+for its snapshot, so it returns values from after the clear. Such a read
+holds ahb_hreadyout low for the clear's handshake as well, up to 14
+fabric_clk cycles in all.
 
 Writes to CONFIG and CONTROL and reads of ID, CONFIG, CONTROL and STATUS
 complete with no wait state. A read of a counter asks the core for a fresh
@@ -743,7 +780,7 @@ other two running.
    * - core
      - window (all slots invalid), staging, buffer pointers, packer, counters,
        configuration holding register (to 2'b11 with cfg_valid low), flush
-       state, MBIST done and fail
+       and clear state, MBIST done and fail
      - cl_ready and pf_valid fall at the first core_clk edge of the reset. A
        beat offered at that edge is lost, and a round being sent is cut short.
        STATUS[2] is set 2 fabric_clk edges after the synchronised core reset
@@ -788,6 +825,17 @@ flush request. If the core had already started that flush it finishes it, and
 otherwise the request is lost. STATUS[1] reads 0 after a fabric reset, except
 for a few cycles at the end of a flush the core had started, and a new CONTROL
 write starts a flush once the earlier handshake has finished.
+
+A clear in flight at a core reset stays requested. The reset itself sets both
+maxima to 0, and the core acts on the request once more in its first cycles
+out of reset, which only repeats that. STATUS[5] clears once the handshake
+has finished after the reset. A counter read waiting for that clear ends with
+ERROR when STATUS[2] rises, as any waiting counter read does. A fabric reset
+withdraws a clear request. If the core had already seen it the maxima are
+cleared, and otherwise the request is lost, so after a fabric reset the
+maxima may or may not have been cleared. STATUS[5] reads 0 after a fabric
+reset, except for a few cycles while the core's acknowledge returns to 0, and
+a new clear starts once it has. A test reset does not touch the clear.
 
 Requests that meet
 ==================
@@ -863,3 +911,28 @@ Requests that meet
      - It is counted in this snapshot or the next, and the order is free.
    * - two CONFIG writes in quick succession
      - The core ends with the second value. It may skip the first.
+   * - a clear in the core cycle in which a step ends or the buffer level
+       rises
+     - The clear's cycle C belongs to the new interval. LONGEST_STEP takes
+       that step's length and FULLEST_BUFFER the new level.
+   * - a clear while rounds are pending or arriving
+     - FULLEST_BUFFER holds the level at C and then follows the buffer up, as
+       it does after a reset, so it never reads below the level at C.
+   * - a counter read right after a clear write
+     - The read waits for the clear to act and then takes its snapshot, so
+       LONGEST_STEP and FULLEST_BUFFER come from after the clear. The
+       wrapping counters in that snapshot are current.
+   * - a second clear while STATUS[5] is set
+     - It asks for one more clear, which acts once the current handshake has
+       finished. Further clears written before that one starts are merged
+       with it. Every clear write is followed by a clear that acts after it.
+   * - a clear and a flush in one write, or a clear during a flush
+     - Each has its own handshake and they run side by side. A step that the
+       flush commits counts in LONGEST_STEP on whichever side of C its COMMIT
+       falls.
+   * - a clear written during a core reset
+     - ERROR while STATUS[2] is set, as for any CONTROL write, and the write
+       has no effect (neither bit acts).
+   * - a clear during MBIST
+     - It acts as at any other time. MBIST runs no step and only empties the
+       buffer, so it never raises either maximum.
