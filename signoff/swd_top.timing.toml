@@ -1,13 +1,5 @@
-# Modes, port budgets beyond the specification's, crossings and inserted scan of the
+# Port budgets beyond the specification's, crossings and inserted scan of the
 # unit. The budgets and bounds are derived in constraints/swd_top.
-
-[[mode]]
-name = "func"
-sdc = ["constraints/swd_top/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/swd_top/shift.sdc"]
 
 # Every input is driven as if by a neighbour's port buffer, every output sees 5 fF.
 [[timing.port]]

@@ -1,5 +1,5 @@
 # Sicily-SWD top level
-include = ["signoff/swd_top.limits.toml", "signoff/swd_top.timing.toml", "signoff/swd_top.layout.toml"]
+include = ["signoff/swd_top.limits.toml", "signoff/swd_top.modes.toml", "signoff/swd_top.timing.toml", "signoff/swd_top.layout.toml"]
 design = "design.json"
 
 [files]
