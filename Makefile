@@ -22,8 +22,9 @@ include tools/tools.mk
 -include tools/power.mk
 -include tools/handoff.mk
 -include tools/ir.mk
+-include tools/eco.mk
 
-.PHONY: ci ci-flow bench mutants coverage signoff signoff-tile signoff-top release-tile release-top doc-pictures layout-tile layout-top handoff synth-tile synth-top equiv-tile prove-synth-tile early-tile early-top FORCE
+.PHONY: ci ci-flow bench mutants coverage signoff handoff-1.0 signoff-tile signoff-top release-tile release-top doc-pictures layout-tile layout-top handoff synth-tile synth-top equiv-tile prove-synth-tile early-tile early-top FORCE
 FORCE:
 
 # $(call stamp,FILE,INPUTS,SETTINGS) rewrites FILE only when the inputs' contents or
@@ -164,7 +165,9 @@ coverage:
 ci-flow: synth-tile place-tile check-floorplan-tile equiv-tile early-tile synth-top early-top
 
 # Every step runs even when an earlier one fails; the last line counts them.
-CI_STEPS = bench mutants coverage synth-tile place-tile check-floorplan-tile equiv-tile early-tile synth-top early-top
+# bench-eco runs the locked limits, the patched design and its bench of
+# release 1.1.
+CI_STEPS = bench bench-eco mutants coverage synth-tile place-tile check-floorplan-tile equiv-tile early-tile synth-top early-top
 
 ci:
 	@passed=0; failed=0; \
@@ -208,8 +211,12 @@ signoff-top:
 	$(call run,$(SIGNOFF) run signoff/swd_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS),build/signoff/logs/swd_top.log,)
 	@tail -1 build/signoff/logs/swd_top.log
 
-OWN_CHECKS = scan-sim-tile scan-sim-top reset-sim-rtl reset-sim-top flat-timing metrics power-ratios ir-margin
-SIGNOFF_STEPS = signoff-tile signoff-top $(OWN_CHECKS)
+# Release 1.1 is release 1.0 with the ECO on its top, so the tile's run and
+# the top's after the ECO are the sign-off. Release 1.0's own top run and
+# checks stay runnable by name (signoff-top, scan-sim-top and so on).
+OWN_CHECKS_1_0 = scan-sim-tile scan-sim-top reset-sim-rtl reset-sim-top flat-timing metrics power-ratios ir-margin
+OWN_CHECKS = scan-sim-tile scan-sim-eco reset-sim-rtl-eco reset-sim-eco flat-timing-eco metrics-eco power-ratios-eco ir-margin-eco
+SIGNOFF_STEPS = signoff-tile signoff-eco $(OWN_CHECKS)
 
 # Each step leaves passed or failed in its own file, with its log beside it.
 # The tile's whole run comes first, since the top's run reads its result. The
@@ -227,21 +234,28 @@ $(STEP_DIR)/%: FORCE
 # margin the power check's full-load result.
 $(STEP_DIR)/flat-timing: $(STEP_DIR)/signoff-top
 $(STEP_DIR)/ir-margin: $(STEP_DIR)/power-ratios
+$(STEP_DIR)/flat-timing-eco: $(STEP_DIR)/signoff-eco
+$(STEP_DIR)/ir-margin-eco: $(STEP_DIR)/power-ratios-eco
 
 signoff:
 	$(MAKE) --no-print-directory layout-tile
 	$(MAKE) --no-print-directory layout-top
+	$(MAKE) --no-print-directory layout-eco
 	@rm -rf $(STEP_DIR)
 	@$(MAKE) --no-print-directory $(STEP_DIR)/signoff-tile
-	@$(MAKE) --no-print-directory -j 2 $(STEP_DIR)/signoff-top $(addprefix $(STEP_DIR)/,$(OWN_CHECKS))
+	@$(MAKE) --no-print-directory -j 2 $(STEP_DIR)/signoff-eco $(addprefix $(STEP_DIR)/,$(OWN_CHECKS))
 	@passed=$$(grep -l '^passed$$' $(addprefix $(STEP_DIR)/,$(SIGNOFF_STEPS)) 2>/dev/null | wc -l); \
 	total=$(words $(SIGNOFF_STEPS)); \
 	echo "$$passed of $$total passed"; \
 	test $$passed -eq $$total
 
 # Hand-off views of both levels: GDS, abstract, Liberty by corner, netlists,
-# extracted wires and the constraints by mode
+# extracted wires and the constraints by mode. The top is the one after the
+# ECO (release 1.1); handoff-1.0 builds release 1.0's.
 handoff:
+	$(MAKE) --no-print-directory handoff-views handoff-manifest handoff-check $(HANDOFF_ECO_VARS)
+
+handoff-1.0:
 	$(MAKE) --no-print-directory handoff-views handoff-manifest handoff-check
 
 # Pictures for the documents, scaled down from the final layouts' own pictures
