@@ -11,6 +11,10 @@ TILE_RUN_COMMIT ?= $(shell git rev-parse --short HEAD)
 TOP_RUN ?= top route 5
 TOP_RUN_COMMIT ?= $(shell git rev-parse --short HEAD)
 
+# Constraints by level; the top's after the ECO are those of release 1.1
+HANDOFF_CONSTRAINTS_swd_tile ?= constraints/swd_tile
+HANDOFF_CONSTRAINTS_swd_top ?= constraints/swd_top
+
 HANDOFF_PNR = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(HANDOFF_THREADS) taskset -c $(HANDOFF_CPUS) laypnr -exit
 
 .PHONY: handoff-views handoff-tile handoff-top handoff-sdc handoff-check handoff-sdc-check handoff-manifest
@@ -50,7 +54,7 @@ endef
 # $(call handoff_sdc,DESIGN,BUILD,MODE,RUN)
 define handoff_sdc
 	@mkdir -p $(HANDOFF)/$(1) $(HANDOFF_WORK)/$(1)
-	$(call inline_sdc,constraints/$(1)/$(3).sdc,$(HANDOFF_WORK)/$(1)/$(1)_$(3)_helper.sdc)
+	$(call inline_sdc,$(HANDOFF_CONSTRAINTS_$(1))/$(3).sdc,$(HANDOFF_WORK)/$(1)/$(1)_$(3)_helper.sdc)
 	$(call run,DESIGN=$(1) MODE=$(3) RUN="$(4)" DATABASE=$(2) TILE_VIEWS=$(TILE_BUILD) SOURCE_SDC=$(HANDOFF_WORK)/$(1)/$(1)_$(3)_helper.sdc OUT_SDC=$(HANDOFF)/$(1)/$(1)_$(3).sdc TIMER_SETTINGS="$(FLAT_TIMER_SETTINGS)" $(HANDOFF_PNR) flow/common/handoff_sdc.tcl,$(HANDOFF_WORK)/logs/$(1)_$(3)_sdc.log,$(HANDOFF)/$(1)/$(1)_$(3).sdc)
 endef
 
@@ -104,9 +108,10 @@ handoff-sdc-check:
 	@failed=0; \
 	for run in swd_tile:func swd_tile:shift swd_top:func swd_top:shift; do \
 	    design=$${run%:*}; mode=$${run#*:}; \
-	    if [ $$design = swd_tile ]; then database=$(TILE_BUILD); else database=$(TOP_BUILD); fi; \
+	    if [ $$design = swd_tile ]; then database=$(TILE_BUILD); sdc_dir=$(HANDOFF_CONSTRAINTS_swd_tile); \
+	    else database=$(TOP_BUILD); sdc_dir=$(HANDOFF_CONSTRAINTS_swd_top); fi; \
 	    for role in original standalone; do \
-	        if [ $$role = original ]; then sdc=constraints/$$design/$$mode.sdc; corners="slow typical fast"; \
+	        if [ $$role = original ]; then sdc=$$sdc_dir/$$mode.sdc; corners="slow typical fast"; \
 	        else sdc=$(HANDOFF)/$$design/$${design}_$$mode.sdc; corners=slow; fi; \
 	        stem=$(HANDOFF_CHECKS)/$${design}_sdc_$${mode}; log=$${stem}_$$role.log; \
 	        echo "$$log"; \
