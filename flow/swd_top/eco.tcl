@@ -457,6 +457,123 @@ foreach name $new_flops {
     lappend stitched [list $name [[scan_source $flop] getName] [$best getName]]
 }
 
+# Chain report
+# The released chain report gets the new flops in the segment of the chain and
+# clock tree that each joined, and the balance line is taken again.
+# Next scan element on a net, looking through buffers: the scan output port,
+# a tile's scan input, or the output net of the next scan flop or lockup latch
+proc scan_next {net} {
+    set nets [list $net]
+    for {set depth 0} {$depth < 8 && [llength $nets] > 0} {incr depth} {
+        set buffered {}
+        foreach net $nets {
+            foreach bterm [$net getBTerms] {
+                if {[regexp {^scan_out\[(\d+)\]$} [$bterm getName] - index]} {
+                    return [list port $index]
+                }
+            }
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                set pin [[$iterm getMTerm] getName]
+                set master [[$inst getMaster] getName]
+                if {[regexp {^scan_in\[(\d+)\]$} $pin - index] && [string match swd_tile* $master]} {
+                    regexp {u_tile_(\d+)} [$inst getName] - tile
+                    return [list tile "tile_$tile.$index"]
+                }
+                if {$pin eq "SI"} {
+                    return [list net [[$inst findITerm QN] getNet]]
+                }
+                if {[string match DLL* $master] && $pin eq "D"} {
+                    return [list net [[$inst findITerm Q] getNet]]
+                }
+                if {[regexp {^(BUF|HB)} $master] && $pin eq "A"} {
+                    lappend buffered [[$inst findITerm Y] getNet]
+                }
+            }
+        }
+        set nets $buffered
+    }
+    return {}
+}
+
+proc chain_end {flop} {
+    set net [[$flop findITerm QN] getNet]
+    for {set step 0} {$step < 100000} {incr step} {
+        set found [scan_next $net]
+        if {$found eq ""} {
+            error "scan path from [$flop getName] ends at [$net getName]"
+        }
+        lassign $found kind value
+        if {$kind ne "net"} {
+            return $found
+        }
+        set net $value
+    }
+    error "scan path from [$flop getName] does not end"
+}
+
+set channel [open [file join [file dirname $::env(ECO_START)] reports scan_chains.rpt]]
+set chain_lines [split [string trimright [read $channel] "\n"] "\n"]
+close $channel
+set chain_rows {}
+foreach line [lrange $chain_lines 1 end] {
+    if {[regexp {^(\d+)\s+(.*\S)\s+(\d+)\s+(\d+)\s*$} $line - chain route flops latches]} {
+        lappend chain_rows [list $chain $route $flops $latches]
+    }
+}
+foreach entry $stitched {
+    set flop [$block findInst [lindex $entry 0]]
+    lassign [chain_end $flop] kind where
+    set domain [expr {[string match *fabric* [clock_root $flop]] ? "fabric" : "core"}]
+    set found 0
+    set rows {}
+    foreach row $chain_rows {
+        lassign $row chain route flops latches
+        set last [lindex $route end]
+        set first_tile [lsearch -inline -glob $route tile_*]
+        if {!$found && (($kind eq "port" && $chain == $where) || ($kind eq "tile" && $first_tile eq $where))} {
+            set words {}
+            set placed 0
+            foreach word $route {
+                if {[regexp "^$domain:(\\d+)\$" $word - count]} {
+                    set word "$domain:[expr {$count + 1}]"
+                    set placed 1
+                }
+                lappend words $word
+            }
+            if {!$placed} {
+                set words [linsert $words 0 "$domain:1"]
+            }
+            set row [list $chain [join $words " "] [expr {$flops + 1}] $latches]
+            set found 1
+        }
+        lappend rows $row
+    }
+    if {!$found} {
+        error "no chain of the report ends at $where for [lindex $entry 0]"
+    }
+    set chain_rows $rows
+}
+set report [open $eco_build/reports/scan_chains.rpt w]
+puts $report [format "%-6s %-44s %7s %8s" chain route flops latches]
+set lengths {}
+foreach row $chain_rows {
+    lassign $row chain route flops latches
+    puts $report [format "%-6d %-44s %7d %8d" $chain $route $flops $latches]
+    lappend lengths $flops
+}
+set longest [tcl::mathfunc::max {*}$lengths]
+set mean_length [mean $lengths]
+puts $report [format "longest %d flops, mean %.1f, %.1f%% over the mean; %d shift cycles a pattern" \
+    $longest $mean_length [expr {100.0 * ($longest / $mean_length - 1.0)}] $longest]
+close $report
+if {$longest > 1.05 * $mean_length} {
+    error "longest chain $longest flops is over 5% above the mean $mean_length"
+}
+
 global_connect
 
 # Hold on the new paths
