@@ -53,6 +53,22 @@ lef = "build/swd_tile/swd_tile.lef"
 gds = "build/swd_tile/final.gds"
 lib = { slow = "build/swd_tile/swd_tile_slow.lib", typical = "build/swd_tile/swd_tile_typical.lib", fast = "build/swd_tile/swd_tile_fast.lib" }
 
+# Block bench of the core register half (tb/swd_regs_core_tb.sv), with the
+# clear request held low: its carry run counts past the carry into the
+# counters' top segment, which no run of the unit's bench reaches. The unit's
+# mutant draw simulates the unit alone, so this bench cannot catch that draw's
+# mutants there, and the fault below plants the mutant in the block instead.
+[[extra_bench]]
+top = "swd_regs_core_tb"
+files = ["build/swd_top_eco/src/tb/swd_regs_core_tb.sv"]
+plusargs = ["+test=carry", "+test=mixed +seed=1"]
+timescale = "1ns/1ps"
+
+[[fault]]
+name = "carry_into_segment_2"
+build = "sh tests/faults/carry_into_segment_2.sh"
+fails = "bench"
+
 # Release 1.0's top is the start. Its ports, pins, pin order and outline stay,
 # no released cell moves, and the M8 and M9 grid with its vias is untouched.
 [frozen]
