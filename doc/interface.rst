@@ -457,11 +457,16 @@ core acts on it and acknowledges, and STATUS[5] is set from the write until
 the acknowledge has returned to 0.
 
 The clear acts in one core_clk cycle, the first in which the core sees the
-synchronised request (call it cycle C). At the end of C, LONGEST_STEP takes
-the length of a step whose COMMIT is in C, or 0 if none is, and
-FULLEST_BUFFER takes the number of rounds pending in C. From the next cycle on
-both again take only strictly larger values. So a step is counted in the new
-interval when its COMMIT comes in C or later, even if its GROW came before the
+synchronised request (call it cycle C). The request rises one fabric_clk
+cycle after the write's data phase ends, and C ends at the third or fourth
+core_clk edge after that. A COMMIT or a change of the buffer level in
+the cycle that may or may not be C falls on either side of the clear, and the
+order is free. A step's length reaches the counters in the cycle after its
+COMMIT. At the end of C, LONGEST_STEP takes the length of the step whose
+COMMIT came in the cycle before C, or 0 if none did, and FULLEST_BUFFER takes
+the number of rounds pending in C. From the next cycle on both again take only
+strictly larger values. So a step is counted in the new interval when its
+COMMIT comes in the cycle before C or later, even if its GROW came before the
 clear, and FULLEST_BUFFER never reads below the rounds pending at C. The five
 wrapping counters are not touched.
 
@@ -471,10 +476,13 @@ A counter read after a clear therefore reads 0 in FULLEST_BUFFER only when the
 buffer was empty at C and has stayed empty.
 
 A counter read whose address phase comes after the clear write's address
-phase, back to back or later, waits until the clear has acted before it asks
-for its snapshot, so it returns values from after the clear. Such a read
-holds ahb_hreadyout low for the clear's handshake as well, up to 14
-fabric_clk cycles in all.
+phase, back to back or later, waits until the last clear written before it
+has acted, a clear queued behind another included. It asks for its snapshot
+as soon as that clear's acknowledge reaches the fabric side, while STATUS[5]
+may still be set, so it returns values from after the clear. Read back to back
+behind one clear, it has 8 to 12 wait states, against 4 to 6 for a plain
+counter read. Behind a clear queued while another was in flight it can have
+up to 26.
 
 Writes to CONFIG and CONTROL and reads of ID, CONFIG, CONTROL and STATUS
 complete with no wait state. A read of a counter asks the core for a fresh
@@ -785,7 +793,8 @@ other two running.
        beat offered at that edge is lost, and a round being sent is cut short.
        STATUS[2] is set 2 fabric_clk edges after the synchronised core reset
        falls, and STATUS[0] reads 0. Core-side accesses get ERROR. ID, CONFIG
-       and STATUS are served, and CONFIG writes are kept. seq_en is 1.
+       and STATUS are served, a read of CONTROL returns 0, and CONFIG writes
+       are kept. seq_en is 1.
      - seq_en stays 1 for 5 cycles. The fabric side sends the current
        configuration again, cfg_valid rises and cl_ready follows (STATUS[0]).
        A beat offered earlier waits. Core-side accesses get ERROR until
@@ -826,10 +835,11 @@ otherwise the request is lost. STATUS[1] reads 0 after a fabric reset, except
 for a few cycles at the end of a flush the core had started, and a new CONTROL
 write starts a flush once the earlier handshake has finished.
 
-A clear in flight at a core reset stays requested. The reset itself sets both
-maxima to 0, and the core acts on the request once more in its first cycles
-out of reset, which only repeats that. STATUS[5] clears once the handshake
-has finished after the reset. A counter read waiting for that clear ends with
+A core reset sets both maxima to 0. If the core had already acknowledged a
+clear in flight, the reset ends that handshake, and STATUS[5] can clear while
+STATUS[2] is still set. Otherwise the request stays, and the core acts on it
+in its first cycles out of reset, which only repeats the reset's work. A clear
+queued behind the one in flight is carried out after the reset. A counter read waiting for that clear ends with
 ERROR when STATUS[2] rises, as any waiting counter read does. A fabric reset
 withdraws a clear request. If the core had already seen it the maxima are
 cleared, and otherwise the request is lost, so after a fabric reset the
@@ -911,10 +921,11 @@ Requests that meet
      - It is counted in this snapshot or the next, and the order is free.
    * - two CONFIG writes in quick succession
      - The core ends with the second value. It may skip the first.
-   * - a clear in the core cycle in which a step ends or the buffer level
-       rises
+   * - a clear in the core cycle after a COMMIT, or in the cycle in which
+       the buffer level rises
      - The clear's cycle C belongs to the new interval. LONGEST_STEP takes
-       that step's length and FULLEST_BUFFER the new level.
+       the length of the step that the COMMIT ended, and FULLEST_BUFFER the
+       level of C.
    * - a clear while rounds are pending or arriving
      - FULLEST_BUFFER holds the level at C and then follows the buffer up, as
        it does after a reset, so it never reads below the level at C.
@@ -934,5 +945,6 @@ Requests that meet
      - ERROR while STATUS[2] is set, as for any CONTROL write, and the write
        has no effect (neither bit acts).
    * - a clear during MBIST
-     - It acts as at any other time. MBIST runs no step and only empties the
-       buffer, so it never raises either maximum.
+     - It acts as at any other time. A step that the sequencer finishes after
+       MBIST has started still counts in LONGEST_STEP. MBIST starts no step
+       of its own, and emptying the buffer never lowers FULLEST_BUFFER.

@@ -176,7 +176,9 @@ delivered the node's final label.
    * - 6
      - NEWER
      - (x, y, a-1), through that node's T edge
-     - The T bit of the node of age a-1 is set and a > 0.
+     - The T bit of the node of age a-1 is set and a > 0. For an invalid
+       node (a = count) that is the oldest round's T bit, which is always 0
+       (below), so an invalid node has no NEWER neighbour.
 
 Code 7 is unused. When several neighbours deliver the same smallest label, the
 first in the order WEST, EAST, SOUTH, NORTH, OLDER, NEWER wins.
