@@ -19,6 +19,10 @@ PNR_ECO = BUILD=$(ECO_BUILD) TILE_VIEWS=$(TILE_BUILD) PLATFORM_DIR=$(PLATFORM_DI
 
 .PHONY: eco-sources eco-synth eco-cones eco-layout eco-gds eco-picture layout-eco
 
+# The own checks below run the released rules on the ECO's folder, and there
+# the ECO's own build rules would name the same files.
+ifneq ($(abspath $(ECO_BUILD)),$(abspath $(TOP_BUILD)))
+
 # Patched sources
 ECO_SOURCE_INPUTS = $(wildcard rtl/*.sv tb/*.sv tb/*.f) $(ECO_PATCHES)
 
@@ -96,6 +100,8 @@ eco-gds: $(ECO_BUILD)/final.gds
 eco-picture: $(ECO_BUILD)/final.png
 
 layout-eco: eco-layout eco-gds eco-picture
+
+endif
 
 # Sign-off of the top after the ECO, recorded, then with the release bars
 .PHONY: bench-eco signoff-eco release-eco
