@@ -157,8 +157,9 @@ metrics-eco:
 
 power-ratios-eco: eco-sources
 	$(MAKE) --no-print-directory power-ratios $(ECO_CHECK_VARS) POWER_DIR=$(ECO_CHECKS_DIR)/power \
-		POWER_SIM_SOURCES="rtl/swd_pkg.sv rtl/swd_tile_pkg.sv tb/swd_ref_pkg.sv $(ECO_CHECKS_DIR)/power/cells.v \
-		tb/fakeram_256x128.sv tests/power/sram_count.sv $(TILE_BUILD)/final.v $(ECO_BUILD)/final.v $(ECO_BENCH)"
+		POWER_SIM_SOURCES="$(ECO_SRC)/rtl/swd_pkg.sv $(ECO_SRC)/rtl/swd_tile_pkg.sv $(ECO_SRC)/tb/swd_ref_pkg.sv \
+		$(ECO_CHECKS_DIR)/power/cells.v $(ECO_SRC)/tb/fakeram_256x128.sv tests/power/sram_count.sv $(TILE_BUILD)/final.v \
+		$(ECO_BUILD)/final.v $(ECO_BENCH)"
 
 ir-margin-eco:
 	$(MAKE) --no-print-directory ir-margin $(ECO_CHECK_VARS) POWER_DIR=$(ECO_CHECKS_DIR)/power IR_DIR=$(ECO_CHECKS_DIR)/ir \
