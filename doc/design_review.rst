@@ -181,3 +181,86 @@ Some checks wait for a later run and have not been run yet:
 One risk stays open. At D = 3 each tile edge carries 1,104 lane pins, which
 share M4 and M6 with the tile's straps. The floorplan check finds every lane
 pin opposite its neighbour's, but no routed tile has a run record yet.
+
+Release 1.1: clear of the maxima
+================================
+
+Before the RTL change for release 1.1 was written, its text in the interface
+document (CONTROL[1], STATUS[5], section "Clearing the maxima", the Resets
+paragraph and the new rows of "Requests that meet") was reviewed in one more
+independent pass, given only the requirements and that document. The pass
+worked cycle-by-cycle cases with both clocks drawn out. The document was then
+fixed, and the bench of release 1.1 covers each row. Two more wording errors
+were found by the bench itself (C7 and C8).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 30 21
+
+   * -
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A second clear is written while the first is in flight and a counter
+       read follows. The second handshake can start only when the first
+       acknowledge has returned to 0, so the read waits up to 23 cycles,
+       against the 14 the text gave, and the text did not say which clear the
+       read waits for.
+     - serious
+     - The read waits for the last clear written before it, a queued one
+       included. The figures are 8 to 12 wait states behind one clear and up
+       to 26 behind a queued one.
+     - ahb (second clear while STATUS[5] is set, read behind it)
+   * - C2
+     - Read straight after one clear. If the read waits for the whole
+       handshake (acknowledge back to 0), it takes 12 to 18 cycles.
+     - minor
+     - The read asks for its snapshot as soon as the acknowledge reaches the
+       fabric side, while STATUS[5] may still be set.
+     - ahb (reads 0 to 7 cycles behind a clear, 4 to 9 wait states seen)
+   * - C3
+     - A core reset after the core has acknowledged: the reset drops the
+       acknowledge, the handshake ends and STATUS[5] clears during the reset,
+       where the text said it clears only after.
+     - minor
+     - Either outcome is stated, and both maxima read 0 after the reset.
+     - core_reset (clear in flight at the reset, clear written in the reset)
+   * - C4
+     - MBIST starts during a step. The sequencer finishes that step, so a
+       clear during MBIST can be followed by a COMMIT that raises
+       LONGEST_STEP, where the text said MBIST never raises a maximum.
+     - minor
+     - A step finished after MBIST started still counts, and emptying the
+       buffer never lowers FULLEST_BUFFER.
+     - mbist (clear during MBIST, clear after the buffer was emptied)
+   * - C5
+     - A prefetch or a COMMIT close to the clear: the text gave one outcome
+       "at C" but not where C falls against the ports.
+     - minor
+     - C ends at the third or fourth core_clk edge after the request rises,
+       and an event in the cycle that may or may not be C falls on either
+       side.
+     - backpressure (clear swept across a COMMIT and a prefetch)
+   * - C6
+     - A read of CONTROL during a core reset: the ERROR list did not name it,
+       the Resets table served only ID, CONFIG and STATUS.
+     - minor
+     - A read of CONTROL returns 0 with OKAY during a core reset.
+     - core_reset
+   * - C7
+     - The text had the request rise at the second fabric_clk edge after the
+       data phase ends. It rises one cycle after, so the bench's C came a
+       fabric cycle late and found FULLEST_BUFFER at a level from before C.
+     - minor
+     - Wording corrected.
+     - backpressure
+   * - C8
+     - A step's length reaches the maxima in the cycle after its COMMIT, so a
+       step whose COMMIT is in the cycle before C still counts, where the
+       text said only a COMMIT in C or later does.
+     - minor
+     - Wording corrected: the step whose COMMIT came in the cycle before C is
+       the one C takes.
+     - backpressure
