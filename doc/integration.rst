@@ -15,6 +15,34 @@ unit, top route 5, with the tile of tile route 2 inside it. The ports and
 registers themselves are defined in the Sicily-SWD interface document, and
 the reasons behind the floorplan in the Sicily-SWD specification.
 
+Release 1.1
+===========
+
+Release 1.1 is release 1.0 with one functional change, made as an ECO on the
+released top: writing 1 to CONTROL[1] clears LONGEST_STEP and FULLEST_BUFFER,
+and STATUS[5] shows the clear busy (interface document, section Clearing the
+maxima). For the chip's top level:
+
+* Register map. CONTROL[1] and STATUS[5] are new, and ahb_hwdata[1] is now
+  read by CONTROL writes. A counter read right after a clear waits for it,
+  with 8 to 12 wait states instead of 4 to 6 (up to 26 behind a second clear
+  queued behind the first). Software that never writes CONTROL[1] sees
+  release 1.0's behaviour, with STATUS[5] at 0 as before.
+* Unchanged: the outline, every port, its pin shape, layer and position, the
+  pin order, the M8 and M9 grid and the bump points, the tile (its GDS,
+  netlist and views are release 1.0's), and the clock trees apart from the
+  leaf nets of the new flops. The sign-off command's frozen check compared
+  the final layout with release 1.0's on all of these.
+* Changed views of the unit: the GDS, DEF, netlist, SPEF, LEF and the three
+  Liberty views of swd_top are rebuilt from the layout after the ECO (``make
+  handoff``). The netlist has 148 more cells and 54 fewer, and the scan chains
+  are 5 flops longer in total, all in chain 0 (4,887 flops, the longest chain
+  is still 5,096). The abstract is written from the same constraints as in
+  release 1.0, since the new crossing lies inside the unit.
+* Port timing: the port budgets are those of release 1.0, and the margins in
+  the table under Port budgets are release 1.0's; the ECO's sign-off run
+  (run record "ECO 1") gives the margins after the change.
+
 Placement
 =========
 
