@@ -38,3 +38,23 @@ swd_top,setup_slack_ns,0.128149
 swd_top,synth_cells,6493
 swd_top,timed_endpoints,30712
 swd_top,wire_length_um,526957
+swd_top_eco,bench_full_load_round_cycles,64
+swd_top_eco,bench_idle_from_ns,5000
+swd_top_eco,bench_idle_to_ns,15000
+swd_top_eco,bench_round_cycles,64
+swd_top_eco,bench_sram_accesses_per_kcycle,31
+swd_top_eco,bench_steady_from_ns,3549
+swd_top_eco,bench_steady_to_ns,24173
+swd_top_eco,cell_area_um2,2265.44
+swd_top_eco,core_area_um2,79452
+swd_top_eco,die_area_um2,161928
+swd_top_eco,excepted_endpoints,336
+swd_top_eco,exceptions,46
+swd_top_eco,hold_slack_ns,0.007245
+swd_top_eco,max_delays_ns,6.176
+swd_top_eco,period_ns,1.176
+swd_top_eco,power_mw,64.4492
+swd_top_eco,setup_slack_ns,0.118087
+swd_top_eco,synth_cells,6509
+swd_top_eco,timed_endpoints,30736
+swd_top_eco,wire_length_um,528619
