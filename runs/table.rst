@@ -248,3 +248,13 @@ tree. Commits are those of the RTL and scripts that the run used.
      - 0
      - 2,257 (top own cells), 4,542 (tile)
      - 8c51871
+   * - ECO 1 (release 1.1, maxima clear)
+     - top
+     - ECO on release 1.0's routed top; whole sign-off run: 30 checks pass, faults fails (wrong fault, corrected)
+     - +118.1
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 2,265 (own cells)
+     - 9589e7c
