@@ -39,9 +39,10 @@ maxima). For the chip's top level:
   are 5 flops longer in total, all in chain 0 (4,887 flops, the longest chain
   is still 5,096). The abstract is written from the same constraints as in
   release 1.0, since the new crossing lies inside the unit.
-* Port timing: the port budgets are those of release 1.0, and the margins in
-  the table under Port budgets are release 1.0's; the ECO's sign-off run
-  (run record "ECO 1") gives the margins after the change.
+* Port timing: the port budgets are those of release 1.0, and every port
+  path meets them in the sign-off run of the top after the ECO (run record
+  "ECO 1"). The margins in the table under Port budgets are release 1.0's and
+  were not read again for the top after the ECO.
 
 Placement
 =========
