@@ -128,9 +128,22 @@ mutant 98 is the carry into segment 3, and it named the bench check, which
 runs the design's own bench only: the block bench is an extra bench and runs
 in the mutant check, whose runs must all pass with no mutant on. The fault now
 changes step[3] (``tests/faults/carry_into_segment_3.sh``) and names the
-mutant check. Its own run (``--only faults``) is in the section below. A
-whole run with the corrected fault, and the release run after it, have not
-been made; ``signoff/pending`` lists the item.
+mutant check. Its own run (``signoff run signoff/swd_top_eco.toml --only
+faults``, 20 minutes) failed again, for a different reason::
+
+    FAIL  faults       0 of 1 items passed, 1183 s
+          fail carry_into_segment_3: no item of mutants went from pass to fail
+          (error run: with no mutant on, run test=carry of swd_regs_core_tb does
+          not pass on the RTL as Yosys reads it: BENCH FAIL at 19729759.938 ns:
+          snapshot word 0 is 0x06ffff06, ...)
+
+The block bench does catch the planted mutant, at the first snapshot after
+the carry into segment 3, but a failing run in the mutant check's baseline
+stops that check as an error instead of failing one of its items, and the
+fault check counts only an item that goes from pass to fail. The fault is to
+become an own test that runs the block bench (a fault with a command). A
+whole run with it, and the release run after it, have not been made;
+``signoff/pending`` lists the item.
 
 Power 64.45 mW (estimate, the SRAMs' own view included), IR drop 1.08% of
 the top's 1.6% share, 17,984 placed cells in the top, die 161,928 um2. The
