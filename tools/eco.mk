@@ -119,6 +119,30 @@ release-eco: eco-sources
 	$(call run,$(SIGNOFF) run signoff/swd_top_eco.toml -j $(SIGNOFF_JOBS) --release --out $(RELEASE_DIR)/swd_top_eco,$(RELEASE_DIR)/logs/swd_top_eco.log,)
 	@tail -1 $(RELEASE_DIR)/logs/swd_top_eco.log
 
+# Block bench of the core register half, carry run, in Poppy on the patched
+# sources as they stand in the ECO's folder. It has no rule that remakes them,
+# so that a fault written into that copy is simulated as written.
+REGS_CORE_DIR = build/checks_eco/regs_core
+REGS_CORE_FILES = $(ECO_SRC)/rtl/clock_gate.sv $(ECO_SRC)/rtl/sync_2ff.sv $(ECO_SRC)/rtl/swd_regs_core.sv \
+	$(ECO_SRC)/tb/swd_regs_core_tb.sv
+REGS_CORE_SIM = timeout 900 poppy sim --top swd_regs_core_tb --seed 1
+
+.PHONY: bench-regs-core
+
+$(REGS_CORE_DIR)/cells.v: tests/netlist/cell_models.py
+	@mkdir -p $(dir $@)
+	python3 tests/netlist/cell_models.py $@
+
+# Passes only on exit 0 together with the bench's PASS line
+bench-regs-core: $(REGS_CORE_DIR)/cells.v
+	@for file in $(REGS_CORE_FILES); do test -f $$file || { echo "missing $$file (make eco-sources)"; exit 1; }; done
+	@echo "$(REGS_CORE_DIR)/carry.log"
+	@status=0; $(REGS_CORE_SIM) $< $(REGS_CORE_FILES) +test=carry > $(REGS_CORE_DIR)/carry.log 2>&1 || status=$$?; \
+	grep -E '^(BENCH|regs core bench|stall cycles)' $(REGS_CORE_DIR)/carry.log; \
+	if [ $$status -ne 0 ] || ! grep -qx 'BENCH PASS' $(REGS_CORE_DIR)/carry.log; then \
+	    tail -3 $(REGS_CORE_DIR)/carry.log; echo "block bench failed (exit code $$status)"; exit 1; \
+	fi
+
 # Hand-off of release 1.1: the tile as released and the top after the ECO
 HANDOFF_ECO_VARS = TOP_BUILD=$(ECO_BUILD) HANDOFF_CONSTRAINTS_swd_top=constraints/swd_top_eco TOP_RUN="top ECO 1"
 
