@@ -57,19 +57,21 @@ lib = { slow = "build/swd_tile/swd_tile_slow.lib", typical = "build/swd_tile/swd
 # clear request held low: its carry run counts past the carry into the
 # counters' top segment, which no run of the unit's bench reaches. The unit's
 # mutant draw simulates the unit alone, so this bench cannot catch that draw's
-# mutants there, and the fault below plants mutant 98 in the block instead.
-# The bench check runs the design's own bench only, and extra benches run in
-# the mutant check, whose runs must all pass with no mutant on.
+# mutants there. The bench check runs the design's own bench only, and extra
+# benches run in the mutant check, whose runs must all pass with no mutant on.
 [[extra_bench]]
 top = "swd_regs_core_tb"
 files = ["build/swd_top_eco/src/tb/swd_regs_core_tb.sv"]
 plusargs = ["+test=carry", "+test=mixed +seed=1"]
 timescale = "1ns/1ps"
 
+# Mutant 98 planted in the block: its carry run, as an own test, must fail.
+# A failing extra bench stops the mutant check as an error, which is no catch.
 [[fault]]
 name = "carry_into_segment_3"
 build = "sh tests/faults/carry_into_segment_3.sh"
-fails = "mutants"
+command = "make bench-regs-core"
+says = "BENCH FAIL"
 
 # Release 1.0's top is the start. Its ports, pins, pin order and outline stay,
 # no released cell moves, and the M8 and M9 grid with its vias is untouched.
