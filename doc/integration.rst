@@ -40,9 +40,11 @@ maxima). For the chip's top level:
   is still 5,096). The abstract is written from the same constraints as in
   release 1.0, since the new crossing lies inside the unit.
 * Port timing: the port budgets are those of release 1.0, and every port
-  path meets them in the sign-off run of the top after the ECO (run record
-  "ECO 1"). The margins in the table under Port budgets are release 1.0's and
-  were not read again for the top after the ECO.
+  path meets them in the sign-off run of the top after the ECO. The table
+  under Port budgets gives that run's margins. The AHB inputs lost 67 ps of
+  setup margin (+393.4 to +326.0 ps at SS). Their worst path now ends at
+  snapshot_req, whose input logic gained the clear's in-flight term. The other margins
+  moved by 3.7 ps or less (the AHB hold margin rose from +13.7 to +17.4 ps).
 
 Placement
 =========
@@ -348,19 +350,19 @@ outside may use, with a minimum of 0.
    * - Ports
      - Clock
      - Outside
-     - Signed-off margin (top route 5)
+     - Signed-off margin (release 1.1)
    * - cl_valid, cl_first, cl_data, pf_ready
      - core_clk
      - 470 ps
-     - setup +144.2 ps at SS (pf_ready), hold +34.0 ps at FF (cl_first)
+     - setup +145.5 ps at SS (pf_ready), hold +34.1 ps at FF (cl_first)
    * - cl_ready, pf_valid, pf_first, pf_data
      - core_clk
      - 470 ps
-     - setup +283.3 ps at SS (pf_valid), hold +48.0 ps at FF (pf_data[11])
+     - setup +282.0 ps at SS (pf_valid), hold +47.9 ps at FF (pf_data[11])
    * - ahb\_ inputs and outputs
      - fabric_clk
      - 1,000 ps
-     - setup +393.4 ps at SS (ahb_haddr[11]), hold +13.7 ps at FF
+     - setup +326.0 ps at SS (ahb_haddr[11]), hold +17.4 ps at FF
        (ahb_hwrite)
    * - test_tms, test_tdi, test_tdo
      - test_clk
@@ -380,7 +382,8 @@ outside may use, with a minimum of 0.
      - recovery at the core reset synchroniser +913.7 ps at SS
 
 The margins are the worst port paths in the per-endpoint slack tables of the
-top's sign-off run, in the functional mode except for the scan ports.
+sign-off run of the top after the ECO (run record "Release 1.1 sign-off"), in
+the functional mode except for the scan ports.
 
 For the link, 470 ps of the 1,176 ps cycle is the neighbour's. It covers the
 neighbour's clock to output and logic, the wire to the pin, and any skew
@@ -388,7 +391,7 @@ between the neighbour's clock and the unit's mean arrival. With the neighbours
 abutting, the wire is short, and the unit keeps the other 671 ps (after the
 35 ps uncertainty) for its own side. Hold is the tighter side. The unit takes
 its input data as changing no earlier than its mean arrival, and a neighbour
-that captures the unit's outputs later than that mean uses up the 48.0 ps of
+that captures the unit's outputs later than that mean uses up the 47.9 ps of
 output hold margin, together with its own hold time.
 
 The AHB ports share the 2,000 ps fabric_clk cycle half and half. The chip's

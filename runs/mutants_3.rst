@@ -1,7 +1,7 @@
 Mutants 3: the core register block on its own bench
 ===================================================
 
-Run record "Mutants 2" left mutant 98 (the carry into segment 2 of the stall
+Run record "Mutants 2" left mutant 98 (the carry into segment 3 of the stall
 counter, which first shows after 16,776,961 stall cycles) and mutant 10 (the
 ROUNDS_IN counter's clock gate with its clock pin inverted) as survivors of
 the unit's draw. We wrote a bench of the core half of the register block
@@ -28,8 +28,10 @@ Mutant      Result
             simulates its mutants inside the unit, and a bench whose top is
             the block instantiates the unmutated module. The top after the
             ECO therefore plants the same change as a fault of its own
-            (``tests/faults/carry_into_segment_2.sh``), which the block bench
-            must catch in every whole sign-off run.
+            (``tests/faults/carry_into_segment_3.sh``), whose own test,
+            the block bench's carry run (``make bench-regs-core``), must
+            fail in every whole sign-off run (run record "Release 1.1
+            sign-off").
 10          Not separated by anything the interface document defines. The
             block bench's mixed run fails on it (``snapshot word 0 is
             0x00000006, expected 0x00000007``) only because it releases the
@@ -55,7 +57,8 @@ reference that ignores step_end (fails at 143 ns), a watchdog cut to 2 us and
 a handshake limit of 2 cycles. The bench passes from an all-ones start.
 
 Wall time: the carry run takes 13 s alone and about 20 s inside the mutant
-check, since it needs 2^24 clock edges. The block bench is therefore an
-extra bench of the top after the ECO only, not of release 1.0's top, whose
-CI mutant run it would lengthen without changing its figures. Not run: the
+check, since it needs 2^24 clock edges. The block bench is therefore an extra bench
+of the top after the ECO only, not of release 1.0's top, whose CI mutant run it
+would lengthen without changing its figures. As the fault's own test in the
+four-state simulator the carry run takes about 2 minutes 20 seconds. Not run: the
 2^32 wrap of a counter, and the 21 ms watchdog of the carry run firing.

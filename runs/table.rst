@@ -258,3 +258,13 @@ tree. Commits are those of the RTL and scripts that the run used.
      - 0
      - 2,265 (own cells)
      - 9589e7c
+   * - Release 1.1 sign-off, clean checkout
+     - unit
+     - make signoff: tile and top after the ECO SIGNOFF PASS, own checks pass, same DEF as release 1.0 and ECO 1
+     - +118.1 (top), +46.2 (tile)
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 2,265 (top own cells), 4,542 (tile)
+     - b7c492e
