@@ -131,3 +131,21 @@ Hand-off
 the tile and of the top after the ECO and read every one back: 8 view
 read-backs and 8 constraint read-backs passed. The top's views name run
 "top ECO 1", and its DEF has the same MD5 as the ECO's final DEF.
+
+Release runs
+------------
+
+With the record of those runs in ``runs/signoff.csv``, the release runs were
+made in the workspace on the same build of b7c492e (documents only had
+changed since), beside each other. ``make release-tile`` (6 jobs, 20
+minutes) and ``make release-eco`` (8 jobs, 59 minutes) both passed, with the
+lock and the record compared::
+
+    SIGNOFF PASS swd_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS swd_top_eco: 32 passed; not applicable: antenna, rebuilt
+
+The release draws of mutants gave the tile 93% and 90% in control, and the top
+after the ECO 90% and 95%, with the same survivors as the recorded run.
+
+CI (``bash .ci/run`` on a clean clone of 93d320e, empty HOME) passed 11 of 11
+steps in 20 minutes, beside the release runs.
