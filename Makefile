@@ -10,6 +10,21 @@ design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(op
 TILE_RTL ?= $(call design_files,designs/swd_tile.json)
 TOP_RTL ?= $(call design_files,design.json)
 
+# Settings of a grade: its constraints, synthesis script, layout settings and
+# the last routed stage. The released ones are the defaults.
+TILE_CONSTRAINTS ?= constraints/swd_tile
+TILE_SDC_FILES ?= $(wildcard constraints/swd_tile/*.sdc)
+TILE_SYNTH_SCRIPT ?= tools/synth_tile.tcl
+TILE_GRADE_SETTINGS ?=
+TILE_ROUTED ?= 5_route
+TILE_SIGNOFF_CONFIG ?= signoff/swd_tile.toml
+TILE_DESIGN_JSON ?= designs/swd_tile.json
+TOP_CONSTRAINTS ?= constraints/swd_top
+TOP_SDC_FILES ?= $(wildcard constraints/swd_top/*.sdc)
+TOP_SYNTH_SCRIPT ?= tools/synth_top.tcl
+TOP_GRADE_SETTINGS ?=
+TOP_ROUTED ?= 5_route
+
 .DEFAULT_GOAL := ci
 comma := ,
 
@@ -23,6 +38,7 @@ include tools/tools.mk
 -include tools/handoff.mk
 -include tools/ir.mk
 -include tools/eco.mk
+-include tools/grade.mk
 
 .PHONY: ci ci-flow bench mutants coverage signoff handoff-1.0 signoff-tile signoff-top release-tile release-top doc-pictures layout-tile layout-top handoff synth-tile synth-top equiv-tile prove-synth-tile early-tile early-top FORCE
 FORCE:
@@ -50,27 +66,27 @@ define inline_sdc
 endef
 
 # Tile synthesis
-TILE_SYNTH_INPUTS = $(TILE_RTL) tools/synth_tile.tcl tools/synth_common.tcl $(wildcard constraints/swd_tile/*.sdc)
+TILE_SYNTH_INPUTS = $(TILE_RTL) $(TILE_SYNTH_SCRIPT) tools/synth_common.tcl $(TILE_SDC_FILES)
 
 $(TILE_BUILD)/.synth.inputs: FORCE
 	$(call stamp,$@,$(TILE_SYNTH_INPUTS),WINDOW_DEPTH=$(WINDOW_DEPTH))
 
 $(TILE_BUILD)/synth.v: $(TILE_BUILD)/.synth.inputs
 	$(call run,$(SYNTH_TILE) $(TILE_RTL),$(TILE_BUILD)/logs/synth.log,$@)
-	$(call inline_sdc,constraints/swd_tile/func.sdc,$(TILE_BUILD)/synth.sdc)
+	$(call inline_sdc,$(TILE_CONSTRAINTS)/func.sdc,$(TILE_BUILD)/synth.sdc)
 
 synth-tile: $(TILE_BUILD)/synth.v
 
 # Top synthesis, with the tile's slow view once its layout has written one
 TILE_VIEW = $(wildcard $(TILE_BUILD)/swd_tile_slow.lib)
-TOP_SYNTH_INPUTS = $(TOP_RTL) tools/synth_top.tcl tools/synth_common.tcl $(wildcard constraints/swd_top/*.sdc) $(TILE_VIEW)
+TOP_SYNTH_INPUTS = $(TOP_RTL) $(TOP_SYNTH_SCRIPT) tools/synth_common.tcl $(TOP_SDC_FILES) $(TILE_VIEW)
 
 $(TOP_BUILD)/.synth.inputs: FORCE
 	$(call stamp,$@,$(TOP_SYNTH_INPUTS),WINDOW_DEPTH=$(WINDOW_DEPTH))
 
 $(TOP_BUILD)/synth.v: $(TOP_BUILD)/.synth.inputs
 	$(call run,$(SYNTH_TOP) $(TOP_RTL),$(TOP_BUILD)/logs/synth.log,$@)
-	$(call inline_sdc,constraints/swd_top/func.sdc,$(TOP_BUILD)/synth.sdc)
+	$(call inline_sdc,$(TOP_CONSTRAINTS)/func.sdc,$(TOP_BUILD)/synth.sdc)
 
 synth-top: $(TOP_BUILD)/synth.v
 
@@ -101,14 +117,14 @@ $(TILE_BUILD)/synth_proof.pass: $(TILE_BUILD)/.synth_proof.inputs
 prove-synth-tile: $(TILE_BUILD)/synth_proof.pass
 
 # Early sign-off: the tile on its placed layout, the top on its synthesised netlist
-TILE_EARLY_INPUTS = $(TILE_BUILD)/3_place.def $(wildcard constraints/swd_tile/*.sdc) $(wildcard signoff/swd_tile*.toml) designs/swd_tile.json
+TILE_EARLY_INPUTS = $(TILE_BUILD)/3_place.def $(TILE_SDC_FILES) $(wildcard signoff/swd_tile*.toml) $(TILE_DESIGN_JSON)
 
 $(TILE_BUILD)/.early.inputs: $(TILE_BUILD)/3_place.def FORCE
 	$(call stamp,$@,$(TILE_EARLY_INPUTS),)
 
 $(TILE_BUILD)/early.pass: $(TILE_BUILD)/.early.inputs
 	@rm -f $@
-	$(call run,$(SIGNOFF) run signoff/swd_tile.toml --early $(TILE_BUILD)/3_place.def --out $(TILE_BUILD)/early,$(TILE_BUILD)/logs/early.log,$@)
+	$(call run,$(SIGNOFF) run $(TILE_SIGNOFF_CONFIG) --early $(TILE_BUILD)/3_place.def --out $(TILE_BUILD)/early,$(TILE_BUILD)/logs/early.log,$@)
 	@tail -1 $(TILE_BUILD)/logs/early.log
 	@touch $@
 
@@ -166,8 +182,9 @@ ci-flow: synth-tile place-tile check-floorplan-tile equiv-tile early-tile synth-
 
 # Every step runs even when an earlier one fails; the last line counts them.
 # bench-eco runs the locked limits, the patched design and its bench of
-# release 1.1.
-CI_STEPS = bench bench-eco mutants coverage synth-tile place-tile check-floorplan-tile equiv-tile early-tile synth-top early-top
+# release 1.1, and the -1000 steps the 1,000 MHz grade's.
+CI_STEPS = bench bench-eco mutants coverage synth-tile place-tile check-floorplan-tile equiv-tile early-tile synth-top early-top \
+	design-1000 ci-flow-tile-1000
 
 ci:
 	@passed=0; failed=0; \

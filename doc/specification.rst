@@ -1220,3 +1220,145 @@ power 28.3% of full-load power.
 
 † Rests on the SRAM's typical-only model or on the estimated 1.5 mW for a macro accessed every cycle, so an estimate. The SRAM column is that figure times the accesses in the window (2056 in 8192 cycles at full load). Standard-cell power is internal, switching and leakage power together.
 
+
+1,000 MHz grade
+===============
+
+Release 1.2 is a second grade of release 1.1's function with core_clk at
+1,000 MHz. It has release 1.0's tile and top outlines, the same pins in the
+same order and the same M8 and M9 grid and bumps, so that either grade drops
+into the same place in the chip. The RTL (release 1.1's, with its patch) and
+the testbench are those of release 1.1. Every other figure of this
+specification holds at the new clock, and power and IR are taken at the
+grade's own full load.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - Clock
+     - Period
+     - Domain
+   * - core_clk
+     - 1.000 ns
+     - window, buffer, sequencer, packer, MBIST
+   * - fabric_clk
+     - 2.0 ns, asynchronous to core_clk
+     - AHB-Lite slave
+   * - test_clk
+     - 10 ns
+     - test access controller, and the shift clock of every flop
+
+Uncertainty (35 ps setup, 8 ps hold), 5% OCV, the corners and the modes are
+those of the 850 MHz grade. The cl\_ and pf\_ ports keep 470 ps of input and
+output delay, because the abutting blocks' budgets do not change, so the unit
+keeps 1,000 - 35 - 470 = 495 ps behind each of these ports. The ahb\_ ports
+keep 1,000 ps on fabric_clk. The reset inputs and every clock domain crossing
+are bounded to one core period, 1,000 ps.
+
+Tile port budgets
+-----------------
+
+The two sides of every tile port share 1,000 - 35 = 965 ps. The top's wires
+are those of the 850 MHz grade, so the outside parts of the sequencer and
+round data budgets stay, and the tile gives up the 176 ps of the shorter cycle
+there. The lanes are split evenly again, and the results give the top less
+slack than before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 48
+
+   * - Tile ports
+     - Outside
+     - Inside
+     - Outside covers
+   * - east_in, west_in, east_out, west_out, scan_in, scan_out
+     - 488 ps
+     - 477 ps
+     - the 10 um channel (10 ps) and the other tile's half of the cycle
+   * - seq_cmd, seq_en, round_load, cfg\_ inputs, rst_n
+     - 400 ps
+     - 565 ps
+     - a sequencer flop and about 230 um to tile 0 or 7 (270 ps), the top's
+       buffer tree and skew between tiles (130 ps)
+   * - round_data
+     - 450 ps
+     - 515 ps
+     - SRAM clock to output with the 10% derate (240 ps), about 90 um up to
+       the tile (70 ps), the top's repair and the SRAM clock placement (140 ps)
+   * - seq_settled, seq_peeled, seq_fault, corr_data
+     - 620 ps
+     - 345 ps
+     - about 230 um to the sequencer or the packer (190 ps), then the AND of
+       eight, the pointer compare and the commit flop's setup (130 ps)
+
+Every port keeps its minimum delay of -10 ps, the 10 ps of hold margin for the
+hierarchy.
+
+The paths named in the requirements' known risks then work out as follows.
+
+* seq_en to the root gate. The gate is clocked about one tile insertion delay
+  (about 280 ps) ahead of the registers' mean arrival, so the sequencer flop
+  has about 1,000 - 280 - 35 = 685 ps to reach it. The outside keeps 400 ps,
+  and the tile about 285 ps for its port buffer, the wire to the gate and the
+  gate's setup. There is still no logic after the sequencer flop.
+* Round data. The SRAM model has a typical corner only, so its 218 ps clock
+  to output is taken 10% slower at SS (240 ps). With 70 ps of wire, 450 ps lie
+  outside, and the tile's 515 ps hold its port buffer and the staging
+  register's setup.
+* Write data. The beat register near the centre of the south band reaches all
+  eight SRAMs in one cycle, up to about 330 um of wire to SRAM 7's far pins.
+  At 850 MHz that left about 500 ps spare by estimate, so about 324 ps remain
+  at 1,000 MHz. The SRAM clocks are still taken early for hold at SRAMs 3 and
+  4, and the setup side pays for it.
+* Commit. The settled flags leave registered tile outputs and cross the tile
+  row, about 230 um, to the AND of eight, the round-pointer compare and the
+  commit register. That is about 320 ps of work against the 620 ps that the
+  tile's budget leaves outside.
+* Boundary parity keeps its four cycles, one flop to port and one port
+  register on each side, because every hop still takes a whole cycle.
+
+Vt plan
+-------
+
+LVT is the base library and synthesis keeps RVT wherever a path has slack, as
+in the 850 MHz grade, because RVT leaks less. SLVT cells are 15 to 19% faster
+than LVT at SS and leak about six times as much, so they are never mapped by
+synthesis. A stage after routing swaps cells on the paths that still miss to
+their SLVT twins in place, chosen from the routed timing at SS. A swap keeps
+the footprint and pins, so the wires stay. A cell is swapped only while its
+worst hold slack at any corner is at least 15 ps, and the stage stops at 20%
+of a level's cells, below the 25% limit. The wire part of a path gains
+nothing from it.
+
+The leakage cost is small against the idle target. In release 1.0 a tile
+leaks about 0.019 mW and the unit idles at 1.08 mW against 46.3 mW of
+standard-cell power at full load. Even with 20% of every tile's cells in SLVT
+a tile would leak about 0.019 x (0.8 + 0.2 x 6) = 0.038 mW, which raises idle
+by about 0.15 mW, while full load grows with the clock to about 54 mW. Idle
+would stay near 2.3% against the limit of 15%.
+
+Timed at 1,000 ps, release 1.1's layouts miss by 138.5 ps in the tile and
+132.4 ps at the top. In the tile 1,344 of the 1,364 failing endpoints are node
+label and parent registers, whose compare-select trees hold about 25 cells in
+series, and 23,039 of the 36,139 cells have an output below zero, far more than
+SLVT may take. Synthesis at the new period restructures these trees, and its
+netlist met 1,000 ps by estimate with 2% more cells. At the top the misses are
+the core reset tree and the sequencer's commands into tile 7 at the far end of
+the row, which the grade's tile budgets and a new placement take up. The run
+record "Grade timing 1" gives the figures by class.
+
+Power and IR
+------------
+
+Full load, quarter load and idle are the bench's runs at a core period of
+1.0 ns, and power is priced over the same 8,192 cycles of each run as at
+850 MHz. An SRAM access costs the same energy at any clock, so the estimate of
+1.5 mW for a macro accessed every cycle at 850 MHz becomes 1.765 mW at
+1,000 MHz. Static drop scales with current, so the IR shares of the 850 MHz
+grade hold at the grade's own full load: 0.8% for the tile and 1.6% for the
+top at 1 x, and 3% of 0.7 V over both levels at 1.25 x.

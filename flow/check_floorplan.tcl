@@ -3,8 +3,12 @@
 set repository [file dirname [file dirname [file normalize [info script]]]]
 source $repository/flow/swd_tile/settings.tcl
 
-# Targets of the specification
+# Targets of the specification. A grade in release 1.0's outline states the
+# share of that core which its own netlist fills.
 set spec_utilization 0.56
+if {[info exists grade_utilization]} {
+    set spec_utilization $grade_utilization
+}
 set spec_chains 4
 set spec_top_layer M6
 set spec_supply_layer M6

@@ -23,7 +23,7 @@ set sdc [readable $::env(SDC_FILE)]
 # Libraries
 source [file join [file dirname [info script]] .. swd_top settings.tcl]
 set kit_corner [dict get {slow SS fast FF} $corner]
-foreach vt {L R} {
+foreach vt {L R SL} {
     foreach {family release} $liberty_releases {
         read_liberty [readable $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}VT_${kit_corner}_nldm_$release]
     }

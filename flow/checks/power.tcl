@@ -18,18 +18,18 @@ set top_spef [readable $::env(TOP_SPEF)]
 set tile_netlist [readable $::env(TILE_NETLIST)]
 set tile_spef [readable $::env(TILE_SPEF)]
 set activity [readable $::env(ACTIVITY)]
-set sdc [readable constraints/swd_top/func.sdc]
+set sdc [readable $::env(SDC_FILE)]
 
 # Libraries
 # TT is the sign-off corner for power. The SRAM's own power view is read for
 # its pins only, since the SRAMs are priced by their enables.
 source [file join [file dirname [info script]] .. swd_top settings.tcl]
 read_lef [readable $platform/lef/asap7_tech_1x_201209.lef]
-foreach vt {L R} {
+foreach vt {L R SL} {
     read_lef [readable $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef]
 }
 read_lef [readable $platform/lef/fakeram_256x128.lef]
-foreach vt {L R} {
+foreach vt {L R SL} {
     foreach {family release} $liberty_releases {
         read_liberty [readable $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}VT_TT_nldm_$release]
     }

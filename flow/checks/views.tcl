@@ -368,19 +368,25 @@ proc outputs {clock late early patterns} {
     set_output_delay -clock $clock -min [expr {$early - $::latency($clock)}] $targets
 }
 
+# Core period and the tile's lane and result budgets of the grade
+lassign {1176 575 800} core_period lane_budget result_budget
+if {[info exists ::env(VIEW_BUDGETS)] && $::env(VIEW_BUDGETS) ne ""} {
+    lassign $::env(VIEW_BUDGETS) core_period lane_budget result_budget
+}
+
 # Ports held constant in func, and inputs that the unit never reads
 set static {scan_en test_mode}
 set unread {}
 
 if {$design eq "swd_tile"} {
-    clock clk 1176
-    inputs clk 575 -10 {east_in* west_in* scan_in*}
-    outputs clk 575 -10 {east_out* west_out* scan_out*}
+    clock clk $core_period
+    inputs clk $lane_budget -10 {east_in* west_in* scan_in*}
+    outputs clk $lane_budget -10 {east_out* west_out* scan_out*}
     inputs clk 400 -10 {rst_n seq_cmd* round_load cfg_* seq_en}
     inputs clk 450 -10 {round_data*}
-    outputs clk 800 -10 {seq_settled seq_peeled seq_fault corr_data*}
+    outputs clk $result_budget -10 {seq_settled seq_peeled seq_fault corr_data*}
 } else {
-    clock core_clk 1176
+    clock core_clk $core_period
     clock fabric_clk 2000
     clock test_clk 10000
     inputs core_clk 470 0 {cl_valid cl_first cl_data* pf_ready}
@@ -396,7 +402,7 @@ if {$design eq "swd_tile"} {
     inputs core_clk 0 0 {core_rst_n}
     inputs fabric_clk 0 0 {fabric_rst_n}
     inputs test_clk 0 0 {test_rst_n}
-    set_max_delay 1176 -from [get_ports {core_rst_n fabric_rst_n test_rst_n}]
+    set_max_delay $core_period -from [get_ports {core_rst_n fabric_rst_n test_rst_n}]
     set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n test_rst_n}]
     inputs core_clk 0 0 {scan_in*}
     outputs core_clk 0 0 {scan_out*}

@@ -2,7 +2,7 @@
 
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {L R} {
+foreach vt {L R SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 read_def $::env(DEF)

@@ -18,7 +18,7 @@ proc read_level {design database corners {tile_views {}}} {
     define_corners {*}$corners
     foreach corner $corners {
         set kit_corner [dict get {slow SS typical TT fast FF} $corner]
-        foreach vt {L R} {
+        foreach vt {L R SL} {
             foreach {family release} $liberty_releases {
                 read_liberty -corner $corner [readable $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}VT_${kit_corner}_nldm_$release]
             }

@@ -38,7 +38,7 @@ if {$extracted} {
 # Timing view
 # The view writer would add the clock port's driver to every arc, so the view
 # is made from constraints without port drivers.
-read_sdc constraints/swd_tile/abstract.sdc
+read_sdc $constraint_dir/abstract.sdc
 source $platform/setRC.tcl
 if {!$extracted} {
     estimate_parasitics -placement

@@ -29,7 +29,7 @@ foreach corner $stage_corners {
 # of the platform's average of all layers.
 proc read_tile_constraints {} {
     global platform
-    set sdc constraints/swd_tile/flow.sdc
+    set sdc $::constraint_dir/flow.sdc
     if {[info exists ::env(SDC_FILE)]} {
         set sdc $::env(SDC_FILE)
     }

@@ -3,7 +3,12 @@
 set stage_corners {slow typical fast}
 source [file join [file dirname [info script]] corners.tcl]
 
-read_db $build/5_route.odb
+# A grade may add a stage after routing
+set routed_stage 5_route
+if {[info exists ::env(ROUTED_STAGE)] && $::env(ROUTED_STAGE) ne ""} {
+    set routed_stage $::env(ROUTED_STAGE)
+}
+read_db $build/$routed_stage.odb
 set ::clock_tree_built 1
 read_tile_constraints
 

@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {L R} {
+foreach vt $cell_flavours {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 read_verilog $build/synth.v

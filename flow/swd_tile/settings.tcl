@@ -2,6 +2,9 @@
 
 set target_utilization 0.56
 
+# Constraints by mode
+set constraint_dir constraints/swd_tile
+
 # Floorplan
 set site_name asap7sc7p5t
 set core_margin_sites 20
@@ -50,3 +53,8 @@ set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4x
 
 # Finish
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+
+# A faster grade changes some of the settings above
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+    source $::env(GRADE_SETTINGS)
+}

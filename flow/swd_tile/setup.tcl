@@ -23,7 +23,7 @@ foreach vt {L R} {
 # sources its parts from the repository root, where the stages run.
 proc read_tile_constraints {} {
     global platform
-    set sdc constraints/swd_tile/flow.sdc
+    set sdc $::constraint_dir/flow.sdc
     if {[info exists ::env(SDC_FILE)]} {
         set sdc $::env(SDC_FILE)
     }

@@ -17,7 +17,7 @@ if {[info exists ::env(CORNER)]} {
 }
 set kit_corner [dict get {slow SS typical TT fast FF} $corner]
 set liberty_files {}
-foreach vt {L R} {
+foreach vt $cell_flavours {
     foreach {family release} $liberty_releases {
         lappend liberty_files $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}VT_${kit_corner}_nldm_$release
     }
@@ -37,7 +37,7 @@ read_spef $build/6_final.spef
 # Timing view
 # The view writer would add the clock ports' driver to every arc, so the view
 # is made from constraints without port drivers.
-read_sdc constraints/swd_top/abstract.sdc
+read_sdc $constraint_dir/abstract.sdc
 source $platform/setRC.tcl
 write_timing_model -library_name swd_top_$corner -cell_name swd_top $build/swd_top_$corner.lib
 

@@ -23,7 +23,7 @@ define_corners {*}$stage_corners
 foreach corner $stage_corners {
     set kit_corner [dict get {slow SS typical TT fast FF} $corner]
     set liberty_files($corner) {}
-    foreach vt {L R} {
+    foreach vt $cell_flavours {
         foreach {family release} $liberty_releases {
             lappend liberty_files($corner) $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}VT_${kit_corner}_nldm_$release
         }
@@ -44,7 +44,7 @@ foreach corner $stage_corners {
 proc read_top_constraints {} {
     global platform
     set_mode func
-    set sdc constraints/swd_top/flow.sdc
+    set sdc $::constraint_dir/flow.sdc
     if {[info exists ::env(SDC_FILE)]} {
         set sdc $::env(SDC_FILE)
     }
@@ -73,7 +73,7 @@ proc read_shift_constraints {} {
             define_scene shift_$corner -mode shift -liberty $::liberty_files($corner)
         }
     }
-    read_sdc -mode shift constraints/swd_top/shift.sdc
+    read_sdc -mode shift $::constraint_dir/shift.sdc
     set_mode func
 }
 

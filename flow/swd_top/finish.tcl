@@ -2,7 +2,12 @@
 
 source [file join [file dirname [info script]] corners.tcl]
 
-read_db $build/5_route.odb
+# A grade may add a stage after routing
+set routed_stage 5_route
+if {[info exists ::env(ROUTED_STAGE)] && $::env(ROUTED_STAGE) ne ""} {
+    set routed_stage $::env(ROUTED_STAGE)
+}
+read_db $build/$routed_stage.odb
 set ::clock_tree_built 1
 read_top_constraints
 read_shift_constraints

@@ -7,7 +7,7 @@ if {[info exists ::env(TILE_VIEWS)]} {
 }
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {L R} {
+foreach vt {L R SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 read_lef $platform/lef/fakeram_256x128.lef

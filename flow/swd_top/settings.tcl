@@ -53,7 +53,11 @@ set scan_chain_count 6
 set lockup_cell DLLx1_ASAP7_75t_R
 set scan_column_width 10.0
 
+# Constraints by mode
+set constraint_dir constraints/swd_top
+
 # Timing libraries
+set cell_flavours {L R}
 set liberty_releases {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib}
 
 # Clock tree
@@ -75,3 +79,8 @@ set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4x
 
 # Finish
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+
+# A faster grade changes some of the settings above
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+    source $::env(GRADE_SETTINGS)
+}

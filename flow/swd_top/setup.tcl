@@ -33,7 +33,7 @@ if {$tile_timed} {
 
 proc read_top_constraints {} {
     global platform
-    set sdc constraints/swd_top/flow.sdc
+    set sdc $::constraint_dir/flow.sdc
     if {[info exists ::env(SDC_FILE)]} {
         set sdc $::env(SDC_FILE)
     }

@@ -7,7 +7,10 @@ from pathlib import Path
 
 IDLE_LIMIT = 0.15
 QUARTER_LIMIT = 0.40
+# An SRAM accessed every cycle is estimated at 1.5 mW at 850 MHz. An access
+# costs the same energy at any clock, so the figure scales with the frequency.
 SRAM_ACCESS_W = 1.5e-3
+SRAM_RATED_PERIOD_NS = 1.176
 MACROS = 8
 TILES = 8
 RATED_PPM = 10000
@@ -164,7 +167,7 @@ def read_run(folder, run, period_ns):
         "cells_w": values["power_cells_w"],
         "macro_lib_w": values["power_macro_w"],
         "tile_enable_duty": values["tile_enable_duty"],
-        "sram_w": SRAM_ACCESS_W * sum(counts.values()) / cycles,
+        "sram_w": SRAM_ACCESS_W * SRAM_RATED_PERIOD_NS / period_ns * sum(counts.values()) / cycles,
     }
     result["total_w"] = result["cells_w"] + result["sram_w"]
     if run == "full_load":
@@ -223,7 +226,8 @@ def write_table(path, runs):
     lines.append("")
     full = runs["full_load"]
     lines.append(f"{estimate} Rests on the SRAM's typical-only model or on the estimated "
-                 f"{SRAM_ACCESS_W * 1e3:.1f} mW for a macro accessed every cycle, so an estimate. "
+                 f"{full['sram_w'] * full['cycles'] / sum(full['counts'].values()) * 1e3:.3g} mW for a macro "
+                 f"accessed every cycle, so an estimate. "
                  f"The SRAM column is that figure times the accesses in the window "
                  f"({sum(full['counts'].values())} in {full['cycles']:.0f} cycles at full load). "
                  f"Standard-cell power is internal, switching and leakage power together.")

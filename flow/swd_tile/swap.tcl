@@ -1,0 +1,16 @@
+# SLVT on the cells of the window tile's paths that still miss after routing
+
+source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] .. common vt_swap.tcl]
+
+read_db $build/5_route.odb
+set ::clock_tree_built 1
+read_tile_constraints
+foreach corner $stage_corners {
+    read_spef -corner $corner $build/5_route.spef
+}
+
+swap_to_slvt $swap_setup_margin $swap_hold_guard $swap_cell_share $build/reports/swap_cells.rpt
+report_stage swap
+
+write_db $build/5_swap.odb
