@@ -69,11 +69,13 @@ flat-timing:
 METRICS_DIR ?= build/checks/metrics
 METRICS_TILE_NETLIST ?= $(TILE_BUILD)/final.v
 METRICS_TOP_NETLIST ?= $(TOP_BUILD)/final.v
+METRICS_TILE_SDC ?= constraints/swd_tile/func.sdc
+METRICS_TOP_SDC ?= constraints/swd_top/func.sdc
 
 METRICS_TILE = LEVEL=tile NETLIST=$(METRICS_TILE_NETLIST) DEF=$(TILE_BUILD)/final.def SPEF=$(TILE_BUILD)/6_final.spef \
-	SDC_FILE=constraints/swd_tile/func.sdc OUT=$(METRICS_DIR) $(CHECKS_RUN) flow/checks/metrics.tcl
+	SDC_FILE=$(METRICS_TILE_SDC) OUT=$(METRICS_DIR) $(CHECKS_RUN) flow/checks/metrics.tcl
 METRICS_TOP = LEVEL=top NETLIST=$(METRICS_TOP_NETLIST) DEF=$(TOP_BUILD)/final.def SPEF=$(TOP_BUILD)/6_final.spef \
-	SDC_FILE=constraints/swd_top/func.sdc TILE_LEF=$(TILE_BUILD)/swd_tile.lef TILE_VIEW=$(TILE_BUILD)/swd_tile_slow.lib \
+	SDC_FILE=$(METRICS_TOP_SDC) TILE_LEF=$(TILE_BUILD)/swd_tile.lef TILE_VIEW=$(TILE_BUILD)/swd_tile_slow.lib \
 	TILE_COUNTS=$(METRICS_DIR)/tile.counts OUT=$(METRICS_DIR) $(CHECKS_RUN) flow/checks/metrics.tcl
 
 metrics:

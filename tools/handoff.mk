@@ -15,6 +15,9 @@ TOP_RUN_COMMIT ?= $(shell git rev-parse --short HEAD)
 HANDOFF_CONSTRAINTS_swd_tile ?= constraints/swd_tile
 HANDOFF_CONSTRAINTS_swd_top ?= constraints/swd_top
 
+# Core period and the tile's lane and result budgets for the read-back (ps)
+HANDOFF_VIEW_BUDGETS ?= 1176 575 800
+
 HANDOFF_PNR = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(HANDOFF_THREADS) taskset -c $(HANDOFF_CPUS) laypnr -exit
 
 .PHONY: handoff-views handoff-tile handoff-top handoff-sdc handoff-check handoff-sdc-check handoff-manifest
@@ -59,11 +62,11 @@ define handoff_sdc
 endef
 
 handoff-tile:
-	$(call handoff_level,swd_tile,$(TILE_BUILD),BUILD=$(HANDOFF_WORK)/swd_tile ABSTRACT_SOURCE=6_final $(HANDOFF_PNR),$(TILE_RUN))
+	$(call handoff_level,swd_tile,$(TILE_BUILD),BUILD=$(HANDOFF_WORK)/swd_tile ABSTRACT_SOURCE=6_final GRADE_SETTINGS=$(TILE_GRADE_SETTINGS) $(HANDOFF_PNR),$(TILE_RUN))
 
 # The top's views link the tile's own views of the same corner.
 handoff-top:
-	$(call handoff_level,swd_top,$(TOP_BUILD),BUILD=$(HANDOFF_WORK)/swd_top TILE_VIEWS=$(TILE_BUILD) $(HANDOFF_PNR),$(TOP_RUN))
+	$(call handoff_level,swd_top,$(TOP_BUILD),BUILD=$(HANDOFF_WORK)/swd_top TILE_VIEWS=$(TILE_BUILD) GRADE_SETTINGS=$(TOP_GRADE_SETTINGS) $(HANDOFF_PNR),$(TOP_RUN))
 
 # The shipped constraints alone, from the signed-off databases
 handoff-sdc:
@@ -87,7 +90,7 @@ handoff-check:
 	    if [ $$corner = lef ]; then kind=lef; file=$(HANDOFF)/$$design/$$design.lef; log=$(HANDOFF_CHECKS)/$${design}_lef.log; \
 	    else kind=liberty; file=$(HANDOFF)/$$design/$${design}_$$corner.lib; log=$(HANDOFF_CHECKS)/$${design}_$$corner.log; fi; \
 	    echo "$$log"; \
-	    if DESIGN=$$design VIEW_KIND=$$kind VIEW=$$file NETLIST=$(HANDOFF)/$$design/$$design.v \
+	    if DESIGN=$$design VIEW_BUDGETS="$(HANDOFF_VIEW_BUDGETS)" VIEW_KIND=$$kind VIEW=$$file NETLIST=$(HANDOFF)/$$design/$$design.v \
 	        DEF=$(HANDOFF)/$$design/$$design.def OUT=$(HANDOFF_CHECKS) $(HANDOFF_PNR) flow/checks/views.tcl > $$log 2>&1 \
 	        && grep -q "^VIEW CHECK PASS" $$log; then result=PASS; \
 	    else result=FAIL; failed=$$((failed + 1)); grep "^FAIL:" $$log | head -5; tail -2 $$log; fi; \

@@ -16,7 +16,7 @@ IR_POWER ?= $(POWER_DIR)/full_load
 # Each bump lands on the M9 strap as 8 points 2 um apart, each taken as a
 # 1.6 um square, the strap's width.
 IR_SOURCE_SIZE = 1.6
-IR_SRAM_MW = 1.5
+IR_SRAM_MW ?= 1.5
 
 IR_RUN = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(IR_THREADS) SCALE=$(IR_SCALE) SRAM_MW=$(IR_SRAM_MW) \
 	POWER_RESULTS=$(IR_POWER)/power.txt INSTANCE_POWER=$(IR_POWER)/instances.tsv taskset -c $(IR_CPUS) laypnr -exit

@@ -4,9 +4,9 @@ PNR_THREADS := 8
 PNR_CPUS ?= 0-7
 
 PNR_TILE = BUILD=$(TILE_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(PNR_THREADS) \
-	WINDOW_DEPTH=$(WINDOW_DEPTH) taskset -c $(PNR_CPUS) laypnr -exit
+	WINDOW_DEPTH=$(WINDOW_DEPTH) GRADE_SETTINGS=$(TILE_GRADE_SETTINGS) ROUTED_STAGE=$(TILE_ROUTED) taskset -c $(PNR_CPUS) laypnr -exit
 
-TILE_LAYOUT_SETUP = flow/swd_tile/setup.tcl flow/swd_tile/settings.tcl $(wildcard constraints/swd_tile/*.sdc)
+TILE_LAYOUT_SETUP = flow/swd_tile/setup.tcl flow/swd_tile/settings.tcl $(TILE_GRADE_SETTINGS) $(TILE_SDC_FILES)
 TILE_FLOORPLAN_INPUTS = $(TILE_BUILD)/synth.v flow/swd_tile/floorplan.tcl $(TILE_LAYOUT_SETUP)
 TILE_SCAN_INPUTS = $(TILE_BUILD)/1_floorplan.odb flow/swd_tile/scan.tcl flow/common/scan.tcl $(TILE_LAYOUT_SETUP)
 TILE_PLACE_INPUTS = $(TILE_BUILD)/2_scan.odb flow/swd_tile/place.tcl flow/common/scan.tcl $(TILE_LAYOUT_SETUP)
@@ -54,10 +54,11 @@ image-tile: $(TILE_BUILD)/3_place.png
 # the port registers must stay within 30 ps of the mean clock arrival.
 TILE_CTS_ARGS = -max_skew 20
 
-TILE_BACKEND_SETUP = flow/swd_tile/corners.tcl flow/swd_tile/settings.tcl $(wildcard constraints/swd_tile/*.sdc)
+TILE_BACKEND_SETUP = flow/swd_tile/corners.tcl flow/swd_tile/settings.tcl $(TILE_GRADE_SETTINGS) $(TILE_SDC_FILES)
 TILE_CTS_INPUTS = $(TILE_BUILD)/3_place.odb flow/swd_tile/cts.tcl $(TILE_BACKEND_SETUP)
 TILE_ROUTE_INPUTS = $(TILE_BUILD)/4_cts.odb flow/swd_tile/route.tcl $(TILE_BACKEND_SETUP)
-TILE_FINAL_INPUTS = $(TILE_BUILD)/5_route.odb flow/swd_tile/finish.tcl $(TILE_BACKEND_SETUP)
+TILE_SWAP_INPUTS = $(TILE_BUILD)/5_route.odb flow/swd_tile/swap.tcl flow/common/vt_swap.tcl $(TILE_BACKEND_SETUP)
+TILE_FINAL_INPUTS = $(TILE_BUILD)/$(TILE_ROUTED).odb flow/swd_tile/finish.tcl $(TILE_BACKEND_SETUP)
 
 .PHONY: cts-tile route-tile final-tile gds-tile views-tile
 
@@ -77,7 +78,15 @@ $(TILE_BUILD)/5_route.odb: $(TILE_BUILD)/.route.inputs
 
 route-tile: $(TILE_BUILD)/5_route.odb
 
-$(TILE_BUILD)/.final.inputs: $(TILE_BUILD)/5_route.odb FORCE
+# SLVT in place on the cells of the paths that still miss, in a grade that
+# names this stage as its last routed one
+$(TILE_BUILD)/.swap.inputs: $(TILE_BUILD)/5_route.odb FORCE
+	$(call stamp,$@,$(TILE_SWAP_INPUTS),)
+
+$(TILE_BUILD)/5_swap.odb: $(TILE_BUILD)/.swap.inputs
+	$(call run,$(PNR_TILE) flow/swd_tile/swap.tcl,$(TILE_BUILD)/logs/5_swap.log,$@)
+
+$(TILE_BUILD)/.final.inputs: $(TILE_BUILD)/$(TILE_ROUTED).odb FORCE
 	$(call stamp,$@,$(TILE_FINAL_INPUTS),)
 
 # The extracted wires are written last, so they stand for the stage.
@@ -92,7 +101,7 @@ $(TILE_BUILD)/final.png: $(TILE_BUILD)/final.def flow/common/image.tcl
 final-tile: $(TILE_BUILD)/6_final.spef $(TILE_BUILD)/final.png
 
 # GDS: the routed DEF streamed by KLayout with the kit's cell layouts
-TILE_GDS_FLAVOURS = L R SL
+TILE_GDS_FLAVOURS ?= L R SL
 TILE_GDS_INPUTS = $(TILE_BUILD)/final.def flow/common/gds_merge.py
 
 $(TILE_BUILD)/final.gds: $(TILE_GDS_INPUTS)
@@ -108,7 +117,7 @@ gds-tile: $(TILE_BUILD)/final.gds
 # placement's stamp is brought up to date first so that abstract-tile does not
 # write them back over.
 TILE_FINAL_VIEW_INPUTS = $(TILE_BUILD)/6_final.spef flow/swd_tile/abstract.tcl flow/swd_tile/settings.tcl \
-	$(wildcard constraints/swd_tile/*.sdc)
+	$(TILE_GRADE_SETTINGS) $(TILE_SDC_FILES)
 
 $(TILE_BUILD)/.views.inputs: $(TILE_BUILD)/6_final.spef FORCE
 	$(call stamp,$@,$(TILE_FINAL_VIEW_INPUTS),)

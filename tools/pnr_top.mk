@@ -4,13 +4,13 @@ TOP_PNR_THREADS := 4
 TOP_PNR_CPUS ?= 8-11
 
 PNR_TOP = BUILD=$(TOP_BUILD) TILE_VIEWS=$(TILE_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) \
-	THREADS=$(TOP_PNR_THREADS) WINDOW_DEPTH=$(WINDOW_DEPTH) taskset -c $(TOP_PNR_CPUS) laypnr -exit
+	THREADS=$(TOP_PNR_THREADS) WINDOW_DEPTH=$(WINDOW_DEPTH) GRADE_SETTINGS=$(TOP_GRADE_SETTINGS) ROUTED_STAGE=$(TOP_ROUTED) taskset -c $(TOP_PNR_CPUS) laypnr -exit
 PNR_TILE_VIEWS = BUILD=$(TILE_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(TOP_PNR_THREADS) \
-	WINDOW_DEPTH=$(WINDOW_DEPTH) taskset -c $(TOP_PNR_CPUS) laypnr -exit
+	WINDOW_DEPTH=$(WINDOW_DEPTH) GRADE_SETTINGS=$(TILE_GRADE_SETTINGS) taskset -c $(TOP_PNR_CPUS) laypnr -exit
 
 TILE_VIEW_INPUTS = $(TILE_BUILD)/3_place.odb flow/swd_tile/abstract.tcl flow/swd_tile/settings.tcl \
-	$(wildcard constraints/swd_tile/*.sdc)
-TOP_LAYOUT_SETUP = flow/swd_top/setup.tcl flow/swd_top/settings.tcl $(wildcard constraints/swd_top/*.sdc) \
+	$(TILE_GRADE_SETTINGS) $(TILE_SDC_FILES)
+TOP_LAYOUT_SETUP = flow/swd_top/setup.tcl flow/swd_top/settings.tcl $(TOP_GRADE_SETTINGS) $(TOP_SDC_FILES) \
 	$(TILE_BUILD)/swd_tile_slow.lib
 TOP_FLOORPLAN_INPUTS = $(TOP_BUILD)/synth.v $(TILE_BUILD)/swd_tile.lef flow/swd_top/floorplan.tcl \
 	flow/swd_top/pdn.tcl flow/swd_top/bumps.tcl $(TOP_LAYOUT_SETUP)
@@ -75,10 +75,11 @@ TOP_CTS_ARGS = -max_skew 30
 
 TOP_TILE_VIEWS = $(TILE_BUILD)/swd_tile.lef $(TILE_BUILD)/swd_tile_slow.lib $(TILE_BUILD)/swd_tile_typical.lib \
 	$(TILE_BUILD)/swd_tile_fast.lib
-TOP_BACKEND_SETUP = flow/swd_top/corners.tcl flow/swd_top/settings.tcl $(wildcard constraints/swd_top/*.sdc) $(TOP_TILE_VIEWS)
+TOP_BACKEND_SETUP = flow/swd_top/corners.tcl flow/swd_top/settings.tcl $(TOP_GRADE_SETTINGS) $(TOP_SDC_FILES) $(TOP_TILE_VIEWS)
 TOP_CTS_INPUTS = $(TOP_BUILD)/3_place.odb flow/swd_top/cts.tcl $(TOP_BACKEND_SETUP)
 TOP_ROUTE_INPUTS = $(TOP_BUILD)/4_cts.odb flow/swd_top/route.tcl $(TOP_BACKEND_SETUP)
-TOP_FINAL_INPUTS = $(TOP_BUILD)/5_route.odb flow/swd_top/finish.tcl $(TOP_BACKEND_SETUP)
+TOP_SWAP_INPUTS = $(TOP_BUILD)/5_route.odb flow/swd_top/swap.tcl flow/common/vt_swap.tcl $(TOP_BACKEND_SETUP)
+TOP_FINAL_INPUTS = $(TOP_BUILD)/$(TOP_ROUTED).odb flow/swd_top/finish.tcl $(TOP_BACKEND_SETUP)
 
 .PHONY: cts-top route-top final-top gds-top
 
@@ -98,7 +99,15 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/.route.inputs
 
 route-top: $(TOP_BUILD)/5_route.odb
 
-$(TOP_BUILD)/.final.inputs: $(TOP_BUILD)/5_route.odb FORCE
+# SLVT in place on the cells of the paths that still miss, in a grade that
+# names this stage as its last routed one
+$(TOP_BUILD)/.swap.inputs: $(TOP_BUILD)/5_route.odb FORCE
+	$(call stamp,$@,$(TOP_SWAP_INPUTS),)
+
+$(TOP_BUILD)/5_swap.odb: $(TOP_BUILD)/.swap.inputs
+	$(call run,$(PNR_TOP) flow/swd_top/swap.tcl,$(TOP_BUILD)/logs/5_swap.log,$@)
+
+$(TOP_BUILD)/.final.inputs: $(TOP_BUILD)/$(TOP_ROUTED).odb FORCE
 	$(call stamp,$@,$(TOP_FINAL_INPUTS),)
 
 # The extracted wires are written last, so they stand for the stage.
@@ -115,7 +124,7 @@ final-top: $(TOP_BUILD)/6_final.spef $(TOP_BUILD)/final.png
 # GDS: the routed DEF streamed by KLayout with the kit's cell layouts and the
 # tile's own GDS. The platform ships no layout of the SRAM, so its cell stays
 # empty unless one appears there.
-TOP_GDS_FLAVOURS = L R
+TOP_GDS_FLAVOURS ?= L R
 TOP_SRAM_GDS = $(wildcard $(PLATFORM_DIR)/gds/fakeram_256x128.gds)
 TOP_GDS_INPUTS = $(TOP_BUILD)/final.def flow/common/gds_merge.py $(TILE_BUILD)/final.gds $(TILE_BUILD)/swd_tile.lef
 
