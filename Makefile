@@ -215,25 +215,31 @@ RELEASE_DIR = build/signoff/release
 release-tile:
 	$(call run,$(SIGNOFF) run signoff/swd_tile.toml -j $(SIGNOFF_JOBS) --release --out $(RELEASE_DIR)/swd_tile,$(RELEASE_DIR)/logs/swd_tile.log,)
 	@tail -1 $(RELEASE_DIR)/logs/swd_tile.log
+	@tail -1 $(RELEASE_DIR)/logs/swd_tile.log | grep -q '^SIGNOFF PASS'
 
 release-top:
 	$(call run,$(SIGNOFF) run signoff/swd_top.toml -j $(SIGNOFF_JOBS) --release --out $(RELEASE_DIR)/swd_top,$(RELEASE_DIR)/logs/swd_top.log,)
 	@tail -1 $(RELEASE_DIR)/logs/swd_top.log
+	@tail -1 $(RELEASE_DIR)/logs/swd_top.log | grep -q '^SIGNOFF PASS'
 
 signoff-tile:
 	$(call run,$(SIGNOFF) run signoff/swd_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS),build/signoff/logs/swd_tile.log,)
 	@tail -1 build/signoff/logs/swd_tile.log
+	@tail -1 build/signoff/logs/swd_tile.log | grep -q '^SIGNOFF PASS'
 
 signoff-top:
 	$(call run,$(SIGNOFF) run signoff/swd_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS),build/signoff/logs/swd_top.log,)
 	@tail -1 build/signoff/logs/swd_top.log
+	@tail -1 build/signoff/logs/swd_top.log | grep -q '^SIGNOFF PASS'
 
 # Release 1.1 is release 1.0 with the ECO on its top, so the tile's run and
 # the top's after the ECO are the sign-off. Release 1.0's own top run and
 # checks stay runnable by name (signoff-top, scan-sim-top and so on).
 OWN_CHECKS_1_0 = scan-sim-tile scan-sim-top reset-sim-rtl reset-sim-top flat-timing metrics power-ratios ir-margin
 OWN_CHECKS = scan-sim-tile scan-sim-eco reset-sim-rtl-eco reset-sim-eco flat-timing-eco metrics-eco power-ratios-eco ir-margin-eco
-SIGNOFF_STEPS = signoff-tile signoff-eco $(OWN_CHECKS)
+OWN_CHECKS_1000 = scan-sim-tile-1000 scan-sim-top-1000 reset-sim-rtl-1000 reset-sim-top-1000 flat-timing-1000 metrics-1000 \
+	power-ratios-1000 ir-margin-1000
+SIGNOFF_STEPS = signoff-tile signoff-eco $(OWN_CHECKS) signoff-tile-1000 signoff-top-1000 $(OWN_CHECKS_1000)
 
 # Each step leaves passed or failed in its own file, with its log beside it.
 # The tile's whole run comes first, since the top's run reads its result. The
@@ -253,14 +259,21 @@ $(STEP_DIR)/flat-timing: $(STEP_DIR)/signoff-top
 $(STEP_DIR)/ir-margin: $(STEP_DIR)/power-ratios
 $(STEP_DIR)/flat-timing-eco: $(STEP_DIR)/signoff-eco
 $(STEP_DIR)/ir-margin-eco: $(STEP_DIR)/power-ratios-eco
+$(STEP_DIR)/flat-timing-1000: $(STEP_DIR)/signoff-top-1000
+$(STEP_DIR)/ir-margin-1000: $(STEP_DIR)/power-ratios-1000
 
+# Both grades: the tiles' whole runs first, side by side, then the two tops
+# side by side with the own checks one at a time, six jobs each.
 signoff:
 	$(MAKE) --no-print-directory layout-tile
 	$(MAKE) --no-print-directory layout-top
 	$(MAKE) --no-print-directory layout-eco
+	$(MAKE) --no-print-directory layout-tile-1000
+	$(MAKE) --no-print-directory layout-top-1000
 	@rm -rf $(STEP_DIR)
-	@$(MAKE) --no-print-directory $(STEP_DIR)/signoff-tile
-	@$(MAKE) --no-print-directory -j 2 $(STEP_DIR)/signoff-eco $(addprefix $(STEP_DIR)/,$(OWN_CHECKS))
+	@$(MAKE) --no-print-directory -j 2 SIGNOFF_JOBS=6 $(STEP_DIR)/signoff-tile $(STEP_DIR)/signoff-tile-1000
+	@$(MAKE) --no-print-directory -j 3 SIGNOFF_JOBS=6 $(STEP_DIR)/signoff-eco $(STEP_DIR)/signoff-top-1000 \
+	    $(addprefix $(STEP_DIR)/,$(OWN_CHECKS) $(OWN_CHECKS_1000))
 	@passed=$$(grep -l '^passed$$' $(addprefix $(STEP_DIR)/,$(SIGNOFF_STEPS)) 2>/dev/null | wc -l); \
 	total=$(words $(SIGNOFF_STEPS)); \
 	echo "$$passed of $$total passed"; \

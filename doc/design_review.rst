@@ -264,3 +264,72 @@ were found by the bench itself (C7 and C8).
      - Wording corrected: the step whose COMMIT came in the cycle before C is
        the one C takes.
      - backpressure
+
+Release 1.2: the 1,000 MHz grade
+================================
+
+The grade's budgets (specification, section 1,000 MHz grade) were worked
+through in one more independent pass, given only the requirements, the plan
+and that section. The pass recomputed each budget at 1,000 ps and timed the
+first routed layouts of the grade read-only, the tile alone, the top with the
+tile's views and the unit flat. Rows G1 to G5 are its findings. Row G6 was
+found by the grade's first sign-off run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 30 21
+
+   * -
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The sequencer inputs kept the 850 MHz split, 400 ps outside. On the
+       first layout the top used 474 ps on seq_cmd[2] into tile 7 (flop
+       clocked late, 139 ps to its output, six buffers over 230 um), 478 ps
+       on rst_n into tile 0 and 409 ps on seq_en into tile 7. A tile that used
+       its own slack would pass alone and miss flat by up to 102 ps.
+     - minor
+     - rst_n, seq_cmd, seq_en and cfg\_ get 480 ps outside, and the tile
+       485 ps (205 ps for seq_en). round_load keeps 400 ps.
+     - tile sign-off (slack, port budgets), flat timing
+   * - G2
+     - The results got 620 ps outside for about 320 ps of work. Tile 7's
+       seq_settled used 624 ps: 243 ps of wire, 269 ps of logic in eight
+       levels and 104 ps of clock skew.
+     - minor
+     - 650 ps outside and 315 ps in the tile, and the work corrected in the
+       specification.
+     - tile sign-off, flat timing
+   * - G3
+     - The write fan-out to SRAM 7 was estimated at 324 ps spare. The layout
+       keeps 233 ps.
+     - minor
+     - Figure corrected. It still closes.
+     - top sign-off (slack)
+   * - G4
+     - The SLVT swap's hold guard of 15 ps. Swapping east_lane[157] alone
+       takes its hold slack at FF from 21.7 to 6.1 ps, 15.6 ps in one swap.
+     - minor
+     - Guard raised to 20 ps.
+     - swap stage report, sign-off hold at FF
+   * - G5
+     - The plan compared SLVT with LVT only, but over half of a tile's cells
+       are RVT, which SLVT beats by 28 to 40% and out-leaks about 40 times.
+       A tile with 20% SLVT leaks about 0.05 mW at TT, not 0.038 mW.
+     - minor
+     - Vt plan and leakage figures corrected. Idle stays near 2.5%.
+     - power ratios (idle)
+   * - G6
+     - The bench's fabric_reset run, at a core period of 1.0 ns. After both
+       resets it waits for cl_ready and then reads STATUS at once. cfg_valid
+       rose 2.9 ns before the read's address phase, and STATUS bit 0 follows
+       it through a two-flop synchroniser on fabric_clk, which the interface
+       document lets lag by two fabric_clk cycles. The read sees 0x08 and the
+       run fails, on the RTL and on both netlists.
+     - serious
+     - None in this release. The bench and the RTL are locked as those of
+       release 1.1, and the run passes at 1.176 ns. The bench must allow the
+       documented lag before it reads STATUS.
+     - listed in signoff/pending (bench, gatesim, coverage, mutants)

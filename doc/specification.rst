@@ -1262,11 +1262,11 @@ are bounded to one core period, 1,000 ps.
 Tile port budgets
 -----------------
 
-The two sides of every tile port share 1,000 - 35 = 965 ps. The top's wires
-are those of the 850 MHz grade, so the outside parts of the sequencer and
-round data budgets stay, and the tile gives up the 176 ps of the shorter cycle
-there. The lanes are split evenly again, and the results give the top less
-slack than before.
+The two sides of every tile port share 1,000 - 35 = 965 ps. The lanes are
+split evenly again. The top's wires are those of the 850 MHz grade, and its
+routed layout at 1,000 MHz uses more outside than the 850 MHz split gave the
+sequencer inputs and the results, so those shares grow and the tile, which
+has time to spare there, gives up the rest of the shorter cycle.
 
 .. list-table::
    :header-rows: 1
@@ -1280,45 +1280,58 @@ slack than before.
      - 488 ps
      - 477 ps
      - the 10 um channel (10 ps) and the other tile's half of the cycle
-   * - seq_cmd, seq_en, round_load, cfg\_ inputs, rst_n
+   * - seq_cmd, seq_en, cfg\_ inputs, rst_n
+     - 480 ps
+     - 485 ps
+     - a sequencer flop late on the top's tree (about 140 ps to its output)
+       and about 230 um of buffered wire to tile 0 or 7 (about 330 ps); rst_n
+       starts at the core reset synchroniser and takes as long
+   * - round_load
      - 400 ps
      - 565 ps
-     - a sequencer flop and about 230 um to tile 0 or 7 (270 ps), the top's
-       buffer tree and skew between tiles (130 ps)
+     - a sequencer flop and a short path, against a buffer tree to 128
+       staging enables inside
    * - round_data
      - 450 ps
      - 515 ps
      - SRAM clock to output with the 10% derate (240 ps), about 90 um up to
        the tile (70 ps), the top's repair and the SRAM clock placement (140 ps)
    * - seq_settled, seq_peeled, seq_fault, corr_data
-     - 620 ps
-     - 345 ps
-     - about 230 um to the sequencer or the packer (190 ps), then the AND of
-       eight, the pointer compare and the commit flop's setup (130 ps)
+     - 650 ps
+     - 315 ps
+     - about 240 ps of wire to the sequencer or the packer, 270 ps for the AND
+       of eight, the pointer compare and the commit flop's setup, and about
+       100 ps of clock skew between tile 7 and the sequencer
 
 Every port keeps its minimum delay of -10 ps, the 10 ps of hold margin for the
-hierarchy.
+hierarchy. The first split kept the 850 MHz grade's 400 ps for every
+sequencer input and gave the results 620 ps. On the first layout of the grade
+the top used up to 478 ps on rst_n, 474 ps on seq_cmd and 409 ps on seq_en,
+and 624 ps on tile 7's seq_settled (design review, rows G1 and G2), so a tile
+rebuilt within that split could pass alone and fail in the unit.
 
 The paths named in the requirements' known risks then work out as follows.
 
 * seq_en to the root gate. The gate is clocked about one tile insertion delay
   (about 280 ps) ahead of the registers' mean arrival, so the sequencer flop
-  has about 1,000 - 280 - 35 = 685 ps to reach it. The outside keeps 400 ps,
-  and the tile about 285 ps for its port buffer, the wire to the gate and the
-  gate's setup. There is still no logic after the sequencer flop.
+  has about 1,000 - 280 - 35 = 685 ps to reach it. The outside takes 480 ps,
+  and the tile about 205 ps for its port buffer, the wire to the gate and the
+  gate's setup, of which it used 85 ps in the first layout. There is still no
+  logic after the sequencer flop.
 * Round data. The SRAM model has a typical corner only, so its 218 ps clock
   to output is taken 10% slower at SS (240 ps). With 70 ps of wire, 450 ps lie
   outside, and the tile's 515 ps hold its port buffer and the staging
-  register's setup.
+  register's setup. The SRAM clocks run about 100 ps ahead of the tiles'
+  registers, so the first layout used only 167 to 180 ps outside.
 * Write data. The beat register near the centre of the south band reaches all
   eight SRAMs in one cycle, up to about 330 um of wire to SRAM 7's far pins.
-  At 850 MHz that left about 500 ps spare by estimate, so about 324 ps remain
-  at 1,000 MHz. The SRAM clocks are still taken early for hold at SRAMs 3 and
-  4, and the setup side pays for it.
+  At 850 MHz that left about 500 ps spare by estimate, and the first layout of
+  the grade keeps 233 ps at SRAM 7. The SRAM clocks are still taken early for
+  hold at SRAMs 3 and 4, which keep 23.7 ps at FF.
 * Commit. The settled flags leave registered tile outputs and cross the tile
-  row, about 230 um, to the AND of eight, the round-pointer compare and the
-  commit register. That is about 320 ps of work against the 620 ps that the
-  tile's budget leaves outside.
+  row to the AND of eight, the round-pointer compare and the commit register,
+  which takes about 620 ps of the 650 ps that the tile's budget leaves
+  outside.
 * Boundary parity keeps its four cycles, one flop to port and one port
   register on each side, because every hop still takes a whole cycle.
 
@@ -1326,31 +1339,36 @@ Vt plan
 -------
 
 LVT is the base library and synthesis keeps RVT wherever a path has slack, as
-in the 850 MHz grade, because RVT leaks less. SLVT cells are 15 to 19% faster
-than LVT at SS and leak about six times as much, so they are never mapped by
-synthesis. A stage after routing swaps cells on the paths that still miss to
-their SLVT twins in place, chosen from the routed timing at SS. A swap keeps
-the footprint and pins, so the wires stay. A cell is swapped only while its
-worst hold slack at any corner is at least 15 ps, and the stage stops at 20%
-of a level's cells, below the 25% limit. The wire part of a path gains
-nothing from it.
+in the 850 MHz grade, because RVT leaks less. Over half of a tile's cells and
+two thirds of its flops stay RVT. SLVT is never mapped by synthesis. Against
+LVT an SLVT cell is 15 to 19% faster at SS, and against RVT 28 to 40%, and it
+leaks about six times as much as LVT and about 40 times as much as RVT. A
+stage after routing swaps cells on the paths that still miss to their SLVT
+twins in place, chosen from the routed timing at SS. A swap keeps the
+footprint and pins, so the wires stay. A cell is swapped only while its worst
+hold slack at any corner is at least 20 ps, because a single swap can take up
+to about 16 ps of hold from a lane flop at FF (design review, row G4). The
+stage stops at 20% of a level's cells, below the 25% limit. The wire part of a
+path gains nothing from it.
 
-The leakage cost is small against the idle target. In release 1.0 a tile
-leaks about 0.019 mW and the unit idles at 1.08 mW against 46.3 mW of
-standard-cell power at full load. Even with 20% of every tile's cells in SLVT
-a tile would leak about 0.019 x (0.8 + 0.2 x 6) = 0.038 mW, which raises idle
-by about 0.15 mW, while full load grows with the clock to about 54 mW. Idle
-would stay near 2.3% against the limit of 15%.
+The leakage cost is small against the idle target. With 20% of every tile's
+cells in SLVT, a tile would leak about 0.05 mW at TT, where power is priced,
+which raises idle by about 0.3 mW. Idle would stay near 2.5% of full load
+against the limit of 15%.
 
 Timed at 1,000 ps, release 1.1's layouts miss by 138.5 ps in the tile and
 132.4 ps at the top. In the tile 1,344 of the 1,364 failing endpoints are node
-label and parent registers, whose compare-select trees hold about 25 cells in
+label and parent registers, whose compare-select trees hold about 28 cells in
 series, and 23,039 of the 36,139 cells have an output below zero, far more than
 SLVT may take. Synthesis at the new period restructures these trees, and its
 netlist met 1,000 ps by estimate with 2% more cells. At the top the misses are
 the core reset tree and the sequencer's commands into tile 7 at the far end of
 the row, which the grade's tile budgets and a new placement take up. The run
-record "Grade timing 1" gives the figures by class.
+record "Grade timing 1" gives the figures by class. The layouts of the grade
+then met 1,000 ps without any SLVT cell (run record "Grade layout 1").
+
+The grade's netlist fills 58% of release 1.0's tile core at synthesis, against
+56% for release 1.0's, since the outline stays.
 
 Power and IR
 ------------

@@ -268,3 +268,23 @@ tree. Commits are those of the RTL and scripts that the run used.
      - 0
      - 2,265 (top own cells), 4,542 (tile)
      - b7c492e
+   * - Grade timing 1 (release 1.1 at 1,000 ps)
+     - unit
+     - timing only, no layout: tile 1,364 failing endpoints, top 40
+     - -138.5 (tile), -132.4 (top)
+     - -144,929 (tile), -1,295 (top)
+     - not timed
+     - n/a
+     - n/a
+     - 4,542 (tile), 2,265 (top own cells)
+     - 4c90e58
+   * - Grade layout 1 (1,000 MHz)
+     - unit
+     - both levels routed, no SLVT; tile whole sign-off run: 24 pass, bench's fabric_reset run fails at 1.0 ns; top run stopped for the review's budget change
+     - +45.3 (tile, sign-off), +83.9 (top, flow)
+     - 0
+     - +11.4 (tile, sign-off), +7.2 (top, flow)
+     - 1 track before detailed route (top)
+     - 0
+     - 4,705 (tile), 2,155 (top own cells)
+     - 4c90e58

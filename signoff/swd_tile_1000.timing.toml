@@ -41,14 +41,15 @@ input_ns = [-0.010, 0.488]
 name = "scan_out"
 output_ns = [-0.010, 0.488]
 
-# Sequencer signals, the root gate enable and the reset: 400 ps outside
+# Sequencer signals, the root gate enable and the reset: 480 ps outside, and the
+# staging load 400 ps
 [[timing.port]]
 name = "seq_en"
-input_ns = [-0.010, 0.400]
+input_ns = [-0.010, 0.480]
 
 [[timing.port]]
 name = "seq_cmd"
-input_ns = [-0.010, 0.400]
+input_ns = [-0.010, 0.480]
 
 [[timing.port]]
 name = "round_load"
@@ -56,33 +57,33 @@ input_ns = [-0.010, 0.400]
 
 [[timing.port]]
 name = "cfg_*"
-input_ns = [-0.010, 0.400]
+input_ns = [-0.010, 0.480]
 
 [[timing.port]]
 name = "rst_n"
-input_ns = [-0.010, 0.400]
+input_ns = [-0.010, 0.480]
 
 # SRAM read data: 450 ps outside
 [[timing.port]]
 name = "round_data"
 input_ns = [-0.010, 0.450]
 
-# Flags and correction register: 620 ps outside for the commit logic and the packer
+# Flags and correction register: 650 ps outside for the commit logic and the packer
 [[timing.port]]
 name = "seq_settled"
-output_ns = [-0.010, 0.620]
+output_ns = [-0.010, 0.650]
 
 [[timing.port]]
 name = "seq_peeled"
-output_ns = [-0.010, 0.620]
+output_ns = [-0.010, 0.650]
 
 [[timing.port]]
 name = "seq_fault"
-output_ns = [-0.010, 0.620]
+output_ns = [-0.010, 0.650]
 
 [[timing.port]]
 name = "corr_data"
-output_ns = [-0.010, 0.620]
+output_ns = [-0.010, 0.650]
 
 [[inserted]]
 hold = { scan_en = 0 }

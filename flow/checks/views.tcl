@@ -368,10 +368,10 @@ proc outputs {clock late early patterns} {
     set_output_delay -clock $clock -min [expr {$early - $::latency($clock)}] $targets
 }
 
-# Core period and the tile's lane and result budgets of the grade
-lassign {1176 575 800} core_period lane_budget result_budget
+# Core period and the tile's lane, result and sequencer budgets of the grade
+lassign {1176 575 800 400} core_period lane_budget result_budget sequencer_budget
 if {[info exists ::env(VIEW_BUDGETS)] && $::env(VIEW_BUDGETS) ne ""} {
-    lassign $::env(VIEW_BUDGETS) core_period lane_budget result_budget
+    lassign $::env(VIEW_BUDGETS) core_period lane_budget result_budget sequencer_budget
 }
 
 # Ports held constant in func, and inputs that the unit never reads
@@ -382,7 +382,8 @@ if {$design eq "swd_tile"} {
     clock clk $core_period
     inputs clk $lane_budget -10 {east_in* west_in* scan_in*}
     outputs clk $lane_budget -10 {east_out* west_out* scan_out*}
-    inputs clk 400 -10 {rst_n seq_cmd* round_load cfg_* seq_en}
+    inputs clk $sequencer_budget -10 {rst_n seq_cmd* cfg_* seq_en}
+    inputs clk 400 -10 {round_load}
     inputs clk 450 -10 {round_data*}
     outputs clk $result_budget -10 {seq_settled seq_peeled seq_fault corr_data*}
 } else {

@@ -13,5 +13,5 @@ lappend dont_use_cells *_ASAP7_75t_SL
 
 # SLVT swap
 set swap_setup_margin 5
-set swap_hold_guard 15
+set swap_hold_guard 20
 set swap_cell_share 0.20

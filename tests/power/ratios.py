@@ -302,7 +302,8 @@ def main():
     lines.append(f"SRAM enables in idle window   {sum(idle['counts'].values()):6d}    limit 0")
     lines.append(f"full load: {full['round_cycles']:.0f} cycles a round; worst tile {worst} at "
                  f"{worst_values[3] * 1e3:.4f} mW, tile mean {mean_values[3] * 1e3:.4f} mW")
-    lines.append(f"(mW at TT; SRAM at {SRAM_ACCESS_W * 1e3:.1f} mW per access a cycle; total is std cells and SRAM; "
+    sram_mw = SRAM_ACCESS_W * SRAM_RATED_PERIOD_NS / period_ns * 1e3
+    lines.append(f"(mW at TT; SRAM at {sram_mw:.3g} mW per access a cycle; total is std cells and SRAM; "
                  f"the SRAM's own power view gave {full['macro_lib_w'] * 1e3:.2f} mW at full load and is left out)")
     if idle_ratio > IDLE_LIMIT:
         failures.append(f"idle std-cell power is {idle_ratio * 100:.2f}% of full load")
