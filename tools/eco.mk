@@ -114,10 +114,12 @@ bench-eco: eco-sources
 signoff-eco: eco-sources
 	$(call run,$(SIGNOFF) run signoff/swd_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS),build/signoff/logs/swd_top_eco.log,)
 	@tail -1 build/signoff/logs/swd_top_eco.log
+	@tail -1 build/signoff/logs/swd_top_eco.log | grep -q '^SIGNOFF PASS'
 
 release-eco: eco-sources
 	$(call run,$(SIGNOFF) run signoff/swd_top_eco.toml -j $(SIGNOFF_JOBS) --release --out $(RELEASE_DIR)/swd_top_eco,$(RELEASE_DIR)/logs/swd_top_eco.log,)
 	@tail -1 $(RELEASE_DIR)/logs/swd_top_eco.log
+	@tail -1 $(RELEASE_DIR)/logs/swd_top_eco.log | grep -q '^SIGNOFF PASS'
 
 # Block bench of the core register half, carry run, in Poppy on the patched
 # sources as they stand in the ECO's folder. It has no rule that remakes them,

@@ -48,18 +48,22 @@ grade-timing-1.1:
 signoff-tile-1000:
 	$(call run,$(SIGNOFF) run signoff/swd_tile_1000.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS),build/signoff/logs/swd_tile_1000.log,)
 	@tail -1 build/signoff/logs/swd_tile_1000.log
+	@tail -1 build/signoff/logs/swd_tile_1000.log | grep -q '^SIGNOFF PASS'
 
 signoff-top-1000: eco-sources
 	$(call run,$(SIGNOFF) run signoff/swd_top_1000.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS),build/signoff/logs/swd_top_1000.log,)
 	@tail -1 build/signoff/logs/swd_top_1000.log
+	@tail -1 build/signoff/logs/swd_top_1000.log | grep -q '^SIGNOFF PASS'
 
 release-tile-1000:
 	$(call run,$(SIGNOFF) run signoff/swd_tile_1000.toml -j $(SIGNOFF_JOBS) --release --out $(RELEASE_DIR)/swd_tile_1000,$(RELEASE_DIR)/logs/swd_tile_1000.log,)
 	@tail -1 $(RELEASE_DIR)/logs/swd_tile_1000.log
+	@tail -1 $(RELEASE_DIR)/logs/swd_tile_1000.log | grep -q '^SIGNOFF PASS'
 
 release-top-1000: eco-sources
 	$(call run,$(SIGNOFF) run signoff/swd_top_1000.toml -j $(SIGNOFF_JOBS) --release --out $(RELEASE_DIR)/swd_top_1000,$(RELEASE_DIR)/logs/swd_top_1000.log,)
 	@tail -1 $(RELEASE_DIR)/logs/swd_top_1000.log
+	@tail -1 $(RELEASE_DIR)/logs/swd_top_1000.log | grep -q '^SIGNOFF PASS'
 
 # Lock, design and bench checks, as CI runs them
 bench-tile-1000:
@@ -83,7 +87,10 @@ GRADE_CHECK_VARS = TILE_BUILD=$(TILE_1000_BUILD) TOP_BUILD=$(TOP_1000_BUILD)
 GRADE_POWER_VARS = POWER_DIR=$(GRADE_CHECKS_DIR)/power POWER_DESIGN=designs/swd_top_1000.json \
 	POWER_SDC=constraints/swd_top_1000/func.sdc POWER_PERIOD_ARGS=+period_ns=1.0 \
 	POWER_WINDOW_full_load="6803 14995" POWER_WINDOW_workload="6803 14995" \
-	POWER_WINDOW_quarter="13606 21798" POWER_WINDOW_idle="5100 13292"
+	POWER_WINDOW_quarter="13606 21798" POWER_WINDOW_idle="5100 13292" \
+	POWER_SIM_SOURCES="$(ECO_SRC)/rtl/swd_pkg.sv $(ECO_SRC)/rtl/swd_tile_pkg.sv $(ECO_SRC)/tb/swd_ref_pkg.sv \
+	$(GRADE_CHECKS_DIR)/power/cells.v $(ECO_SRC)/tb/fakeram_256x128.sv tests/power/sram_count.sv \
+	$(TILE_1000_BUILD)/final.v $(TOP_1000_BUILD)/final.v $(ECO_SRC)/tb/swd_tb.sv"
 
 .PHONY: scan-sim-tile-1000 scan-sim-top-1000 reset-sim-rtl-1000 reset-sim-top-1000 flat-timing-1000 \
 	metrics-1000 power-ratios-1000 ir-margin-1000
@@ -114,10 +121,7 @@ metrics-1000:
 		METRICS_TILE_SDC=constraints/swd_tile_1000/func.sdc METRICS_TOP_SDC=constraints/swd_top_1000/func.sdc
 
 power-ratios-1000: eco-sources
-	$(MAKE) --no-print-directory power-ratios $(GRADE_CHECK_VARS) $(GRADE_POWER_VARS) \
-		POWER_SIM_SOURCES="$(ECO_SRC)/rtl/swd_pkg.sv $(ECO_SRC)/rtl/swd_tile_pkg.sv $(ECO_SRC)/tb/swd_ref_pkg.sv \
-		$(GRADE_CHECKS_DIR)/power/cells.v $(ECO_SRC)/tb/fakeram_256x128.sv tests/power/sram_count.sv \
-		$(TILE_1000_BUILD)/final.v $(TOP_1000_BUILD)/final.v $(ECO_SRC)/tb/swd_tb.sv"
+	$(MAKE) --no-print-directory power-ratios $(GRADE_CHECK_VARS) $(GRADE_POWER_VARS)
 
 ir-margin-1000:
 	$(MAKE) --no-print-directory ir-margin $(GRADE_CHECK_VARS) $(GRADE_POWER_VARS) IR_DIR=$(GRADE_CHECKS_DIR)/ir \
@@ -128,7 +132,7 @@ ir-margin-1000:
 # abstracts keep release 1.0's outline and pins
 HANDOFF_1000 = build/handoff_1000
 HANDOFF_1000_VARS = $(GRADE_TOP_VARS) HANDOFF=$(HANDOFF_1000) HANDOFF_CONSTRAINTS_swd_tile=constraints/swd_tile_1000 \
-	HANDOFF_CONSTRAINTS_swd_top=constraints/swd_top_1000 HANDOFF_VIEW_BUDGETS="1000 488 620" \
+	HANDOFF_CONSTRAINTS_swd_top=constraints/swd_top_1000 HANDOFF_VIEW_BUDGETS="1000 488 650 480" \
 	TILE_RUN="tile 1000 route 1" TOP_RUN="top 1000 route 1"
 
 .PHONY: handoff-1000 handoff-lef-1000

@@ -15,8 +15,8 @@ TOP_RUN_COMMIT ?= $(shell git rev-parse --short HEAD)
 HANDOFF_CONSTRAINTS_swd_tile ?= constraints/swd_tile
 HANDOFF_CONSTRAINTS_swd_top ?= constraints/swd_top
 
-# Core period and the tile's lane and result budgets for the read-back (ps)
-HANDOFF_VIEW_BUDGETS ?= 1176 575 800
+# Core period and the tile's lane, result and sequencer budgets for the read-back (ps)
+HANDOFF_VIEW_BUDGETS ?= 1176 575 800 400
 
 HANDOFF_PNR = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(HANDOFF_THREADS) taskset -c $(HANDOFF_CPUS) laypnr -exit
 
