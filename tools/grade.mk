@@ -133,7 +133,7 @@ ir-margin-1000:
 HANDOFF_1000 = build/handoff_1000
 HANDOFF_1000_VARS = $(GRADE_TOP_VARS) HANDOFF=$(HANDOFF_1000) HANDOFF_CONSTRAINTS_swd_tile=constraints/swd_tile_1000 \
 	HANDOFF_CONSTRAINTS_swd_top=constraints/swd_top_1000 HANDOFF_VIEW_BUDGETS="1000 488 650 480" \
-	TILE_RUN="tile 1000 route 1" TOP_RUN="top 1000 route 1"
+	TILE_RUN="Grade layout 2, tile" TOP_RUN="Grade layout 2, top"
 
 .PHONY: handoff-1000 handoff-lef-1000
 
