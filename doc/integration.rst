@@ -46,6 +46,77 @@ maxima). For the chip's top level:
   snapshot_req, whose input logic gained the clear's in-flight term. The other margins
   moved by 3.7 ps or less (the AHB hold margin rose from +13.7 to +17.4 ps).
 
+Release 1.2, the 1,000 MHz grade
+================================
+
+Release 1.2 runs core_clk at 1,000 MHz and is built to drop into the same
+place in the chip as release 1.1. It is not signed off: one run of the locked
+bench fails at a core period of 1.0 ns (README, Status), while every timing,
+layout, power and IR check of both levels passes. For the chip's top level:
+
+* Unchanged: the outline, every port, its pin shape, layer and position, the
+  pin order, the M8 and M9 grid and the bump points, the register map, the
+  function and the fabric_clk and test_clk domains. The sign-off command's
+  frozen check compared both levels with release 1.0's routed databases on
+  all of these, and ``make handoff-1000`` compares the grade's abstracts with
+  release 1.0's, pin by pin and shape by shape.
+* Changed views: every view of both levels is new (GDS, DEF, netlist, SPEF,
+  LEF and the three Liberty views of each), from a new synthesis and layout at
+  1,000 ps (``make handoff-1000``). Use the grade's Liberty views, whose arcs
+  and checks differ from release 1.1's, and its SDC, whose core_clk period is
+  1,000 ps and whose crossing and reset bounds are 1,000 ps. No view of the
+  grade holds an SLVT cell.
+* Port timing: the cl\_ and pf\_ ports keep 470 ps outside, so the unit keeps
+  495 ps of the 1,000 ps cycle for its side. The ahb\_, test and scan budgets
+  do not change. The margins below are those of the grade's sign-off run.
+* Power and IR: full-load power rises with the clock, to 56.3 mW for the unit
+  by the power check, against 46.7 mW in release 1.1 (estimate, SRAMs at
+  1.765 mW for an access every cycle). The chip's grid sees about 21% more
+  current from each unit. The static drop at 1.25 x full load is 17.62 mV on
+  VDD and 17.34 mV on VSS, tile and top added, against 21.0 mV (release 1.1:
+  13.62 and 13.32 mV).
+
+.. list-table:: Port margins of release 1.2
+   :header-rows: 1
+   :widths: 34 14 14 38
+
+   * - Ports
+     - Clock
+     - Outside
+     - Signed-off margin (release 1.2)
+   * - cl_valid, cl_first, cl_data, pf_ready
+     - core_clk
+     - 470 ps
+     - setup +83.0 ps at SS (cl_valid), hold +28.9 ps at FF (cl_data[224])
+   * - cl_ready, pf_valid, pf_first, pf_data
+     - core_clk
+     - 470 ps
+     - setup +267.7 ps at SS (cl_ready), hold +43.3 ps at FF (pf_data[90])
+   * - ahb\_ inputs and outputs
+     - fabric_clk
+     - 1,000 ps
+     - setup +334.7 ps at SS (ahb_haddr[11]), hold +12.8 ps at FF
+       (ahb_haddr[2])
+   * - test_tms, test_tdi, test_tdo
+     - test_clk
+     - 2,000 ps
+     - setup +2.73 ns at SS (test_tdo), hold +15.9 ps at FF (test_tdi)
+   * - scan_in, scan_out, in shift
+     - test_clk
+     - 2,000 ps
+     - setup +7.27 ns at SS (scan_out[5]), hold +14.9 ps at FF (scan_in[0])
+   * - core_rst_n, fabric_rst_n, test_rst_n
+     - none
+     - asynchronous
+     - recovery +816.6 ps at SS (test_rst_n)
+
+The margins are the worst port paths in the per-endpoint slack tables of the
+grade's top, timed by the sign-off command on the layout of run record "Grade
+layout 2", in the functional mode except for the scan ports. The link input
+margin is the one that shrinks most (from +145.5 to +83.0 ps), because the
+cycle is 176 ps shorter while the neighbours keep their 470 ps. The AHB hold
+margin falls from +17.4 to +12.8 ps.
+
 Placement
 =========
 

@@ -18,6 +18,25 @@ swd_tile,setup_slack_ns,0.046187
 swd_tile,synth_cells,31961
 swd_tile,timed_endpoints,16004
 swd_tile,wire_length_um,222869
+swd_tile_1000,bench_full_load_round_cycles,64
+swd_tile_1000,bench_idle_from_ns,5000
+swd_tile_1000,bench_idle_to_ns,15000
+swd_tile_1000,bench_round_cycles,64
+swd_tile_1000,bench_sram_accesses_per_kcycle,31
+swd_tile_1000,bench_steady_from_ns,3026
+swd_tile_1000,bench_steady_to_ns,20563
+swd_tile_1000,cell_area_um2,4752.35
+swd_tile_1000,core_area_um2,6986.33
+swd_tile_1000,die_area_um2,7412.18
+swd_tile_1000,excepted_endpoints,0
+swd_tile_1000,exceptions,4
+swd_tile_1000,hold_slack_ns,0.007372
+swd_tile_1000,period_ns,1
+swd_tile_1000,power_mw,6.57658
+swd_tile_1000,setup_slack_ns,0.04187
+swd_tile_1000,synth_cells,32706
+swd_tile_1000,timed_endpoints,16004
+swd_tile_1000,wire_length_um,227896
 swd_top,bench_full_load_round_cycles,64
 swd_top,bench_idle_from_ns,5000
 swd_top,bench_idle_to_ns,15000
@@ -38,6 +57,26 @@ swd_top,setup_slack_ns,0.128149
 swd_top,synth_cells,6493
 swd_top,timed_endpoints,30712
 swd_top,wire_length_um,526957
+swd_top_1000,bench_full_load_round_cycles,64
+swd_top_1000,bench_idle_from_ns,5000
+swd_top_1000,bench_idle_to_ns,15000
+swd_top_1000,bench_round_cycles,64
+swd_top_1000,bench_sram_accesses_per_kcycle,31
+swd_top_1000,bench_steady_from_ns,3026
+swd_top_1000,bench_steady_to_ns,20563
+swd_top_1000,cell_area_um2,2212.46
+swd_top_1000,core_area_um2,79452
+swd_top_1000,die_area_um2,161928
+swd_top_1000,excepted_endpoints,336
+swd_top_1000,exceptions,46
+swd_top_1000,hold_slack_ns,0.009129
+swd_top_1000,max_delays_ns,6
+swd_top_1000,period_ns,1
+swd_top_1000,power_mw,77.0449
+swd_top_1000,setup_slack_ns,0.083043
+swd_top_1000,synth_cells,6503
+swd_top_1000,timed_endpoints,30736
+swd_top_1000,wire_length_um,526598
 swd_top_eco,bench_full_load_round_cycles,64
 swd_top_eco,bench_idle_from_ns,5000
 swd_top_eco,bench_idle_to_ns,15000

@@ -288,3 +288,13 @@ tree. Commits are those of the RTL and scripts that the run used.
      - 0
      - 4,705 (tile), 2,155 (top own cells)
      - 4c90e58
+   * - Grade layout 2 (1,000 MHz), clean checkout
+     - unit
+     - make signoff: 18 of 20 steps; release 1.1 SIGNOFF PASS, grade's tile and top SIGNOFF OPEN on the bench item only, all own checks pass
+     - +41.9 (tile), +83.0 (top), +41.8 (flat)
+     - 0
+     - +7.4 (tile), +9.1 (top and flat, FF)
+     - 2 tracks before detailed route (top)
+     - 0
+     - 4,752 (tile), 2,212 (top own cells)
+     - 411027c
