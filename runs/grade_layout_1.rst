@@ -1,5 +1,5 @@
 Grade layout 1: first layouts of the 1,000 MHz grade
-===================================================
+====================================================
 
 ``make layout-tile-1000 layout-top-1000`` built both levels of the grade with
 the released flow and the grade's settings (``flow/swd_tile/grade_1000.tcl``,

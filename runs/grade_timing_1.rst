@@ -1,5 +1,5 @@
 Grade timing 1: release 1.1's layouts timed at 1,000 ps
-======================================================
+=======================================================
 
 Before any layout of the 1,000 MHz grade, we timed release 1.1's routed
 databases at the grade's period to see where they fail and how many cells lie
