@@ -119,7 +119,22 @@ access every cycle at 1,000 MHz, against 1.5 mW at 850 MHz.
 Release runs
 ------------
 
-RELEASE_SECTION
+``make release-tile-1000 release-top-1000`` ran in the workspace on the same
+layouts and GDS as the clean run, with the lock and runs/signoff.csv
+compared. The release bars allow nothing open, so both fail on the bench
+item::
+
+    SIGNOFF FAIL swd_tile_1000 (not signed off): 25 passed; failed: bench,
+        coverage, mutants, gatesim
+    SIGNOFF FAIL swd_top_1000 (not signed off): 27 passed; failed: bench,
+        coverage, mutants, gatesim, levels
+
+Lock and record passed at both levels. A first release run of the top had
+power, IR, levels and record fail with an error, because the workspace then
+held no report of the tile's run (the recorded run was made in the clone,
+and the top prices each tile with its own run's power). The clone's reports
+were copied into the workspace and the run repeated, which gave the figures
+above.
 
 Not run or not judged
 ---------------------
