@@ -25,6 +25,18 @@ files = ["tb/swd_tile_tb.sv"]
 plusargs = ["+seed=1", "+seed=2"]
 timescale = "1ns/1ps"
 
+# STATUS[0] stuck at 0, and STATUS[0] three fabric_clk cycles later than the
+# interface document allows: the fabric_reset run's poll must fail on each
+[[fault]]
+name = "status_ready_stuck"
+build = "sh tests/faults/status_ready_stuck.sh rtl/swd_regs.sv"
+fails = "bench:run/test=fabric_reset"
+
+[[fault]]
+name = "status_ready_late"
+build = "sh tests/faults/status_ready_late.sh rtl/swd_regs.sv"
+fails = "bench:run/test=fabric_reset"
+
 # Release 1.0's routed tile is the start: the grade keeps its ports, pins, pin
 # order and outline, so that either grade drops into the same top.
 [frozen]

@@ -74,6 +74,18 @@ build = "sh tests/faults/carry_into_segment_3.sh"
 command = "make bench-regs-core"
 says = "BENCH FAIL"
 
+# STATUS[0] stuck at 0, and STATUS[0] three fabric_clk cycles later than the
+# interface document allows: the fabric_reset run's poll must fail on each
+[[fault]]
+name = "status_ready_stuck"
+build = "sh tests/faults/status_ready_stuck.sh build/swd_top_eco/src/rtl/swd_regs.sv"
+fails = "bench:run/test=fabric_reset"
+
+[[fault]]
+name = "status_ready_late"
+build = "sh tests/faults/status_ready_late.sh build/swd_top_eco/src/rtl/swd_regs.sv"
+fails = "bench:run/test=fabric_reset"
+
 # Release 1.0's routed top is the start: the grade keeps its ports, pins, pin
 # order and outline, and the M8 and M9 grid with its vias, so that either grade
 # drops into the same place in the chip.

@@ -12,6 +12,11 @@ module swd_tb;
     localparam int MAX_STREAMS = 400;
     localparam int CROSSING_WAIT = 60;
 
+    // STATUS[0] lags cl_ready by its two-flop synchroniser, so a STATUS read
+    // whose data phase ends this many fabric_clk edges after cl_ready rose
+    // must see it (interface document, STATUS)
+    localparam int CORE_READY_BOUND = 4;
+
     // register map
     localparam bit [11:0] ADDR_ID = 12'h000;
     localparam bit [11:0] ADDR_CONFIG = 12'h004;
@@ -149,6 +154,18 @@ module swd_tb;
             #1.0;
             fabric_clk = !fabric_clk;
         end
+    end
+
+    // fabric_clk edges counted from the last rise of cl_ready
+    longint fabric_edge = 0;
+    longint ready_rose_edge = 0;
+
+    always @(posedge fabric_clk) begin
+        fabric_edge++;
+    end
+
+    always @(posedge cl_ready) begin
+        ready_rose_edge = fabric_edge;
     end
 
     // test_clk stops low while test_clock_on is clear, and a task drives it
@@ -1612,9 +1629,22 @@ module swd_tb;
         #0.44;
         fabric_rst_n = 1;
         wait_ready(500, "after the fabric reset ends");
-        read_ok(ADDR_STATUS, data, "after both resets");
-        if (!data[STATUS_CORE_READY] || data[STATUS_CORE_RESET]) begin
-            fail($sformatf("STATUS 0x%02h with cl_ready high after both resets", data));
+
+        // poll STATUS until core ready crosses, within its stated lag
+        forever begin
+            read_ok(ADDR_STATUS, data, "after both resets");
+            if (data[STATUS_CORE_RESET]) begin
+                fail($sformatf("STATUS 0x%02h with cl_ready high after both resets", data));
+                break;
+            end
+            if (data[STATUS_CORE_READY]) begin
+                break;
+            end
+            // read_ok returns in the data phase, one edge before its end
+            if (fabric_edge + 1 - ready_rose_edge >= CORE_READY_BOUND) begin
+                fail($sformatf("STATUS 0x%02h at %0d fabric_clk edges after cl_ready rose", data, fabric_edge + 1 - ready_rose_edge));
+                break;
+            end
         end
         start_traffic(20, 64);
         close_stream("core reset inside a fabric reset", -1);
