@@ -104,7 +104,8 @@ handoff-check:
 # Read-back of the shipped constraints: each level and mode timed under the
 # project's constraints with the helper and the corners that resolved the
 # shipped file, then under the shipped file at the slow corner in a session
-# that never loads the helper, and the port slack at the slow corner compared.
+# that never loads the helper, and the slack of the ports and of every
+# crossing and bound at the slow corner compared.
 handoff-sdc-check:
 	@mkdir -p $(HANDOFF_CHECKS)
 	@rm -f $(HANDOFF_CHECKS)/*_sdc_* $(HANDOFF_CHECKS)/sdc_summary.txt
@@ -122,7 +123,8 @@ handoff-sdc-check:
 	            RESULTS=$${stem}_$$role.txt ORIGINAL=$${stem}_original.txt TIMER_SETTINGS="$(FLAT_TIMER_SETTINGS)" \
 	            $(HANDOFF_PNR) flow/checks/handoff_sdc.tcl > $$log 2>&1 && grep -q "^SDC CHECK PASS" $$log; then result=PASS; \
 	        else result=FAIL; failed=$$((failed + 1)); grep "^FAIL:" $$log | head -5; tail -2 $$log; fi; \
-	        printf "%-4s %-9s %-6s %-10s %s\n" $$result $$design $$mode $$role \
+	        printf "%-4s %-9s %-6s %-10s %-13s %s\n" $$result $$design $$mode $$role \
+	            "$$(grep -c '^crossing' $${stem}_$$role.txt 2>/dev/null || true) crossings" \
 	            "$$(grep -h '^reference' $${stem}_$$role.txt 2>/dev/null | cut -d' ' -f2- | tr '\n' ' ')" >> $(HANDOFF_CHECKS)/sdc_summary.txt; \
 	    done; \
 	done; \
