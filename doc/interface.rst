@@ -446,10 +446,12 @@ Bits 0, 2 and 4 come from the core through two-flop synchronisers and lag it
 by two fabric_clk cycles. The other bits read 0. Bits 1, 3 and 5 are set by
 the write itself, so a STATUS read right behind the write already sees them.
 
-Bit 0 rises with the configuration that also raises cl_ready, one core_clk
-cycle before cl_ready. A STATUS read whose data phase ends 4 or more rising
-fabric_clk edges after cl_ready rises therefore returns bit 0 set: two edges
-for the synchroniser, then the read's address and data phases. An earlier
+After a core reset, bit 0 rises with the configuration that lets cl_ready
+rise, at least one core_clk cycle before cl_ready first rises. A STATUS read
+whose data phase ends 4 or more rising fabric_clk edges after that first rise
+of cl_ready therefore returns bit 0 set: two edges for the synchroniser, then
+the read's address and data phases. cl_ready can fall again right after, and
+a later rise does not restart the count. An earlier
 read can still return 0, so software that waits for the core after a reset
 polls bit 0 instead of reading it once. For example, a read issued right
 after cl_ready rises ends 2 or 3 edges later and can return 0x08 (core ready

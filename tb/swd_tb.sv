@@ -1590,6 +1590,7 @@ module swd_tb;
 
     task automatic run_fabric_reset();
         bit [31:0] data;
+        longint ready_edge;
         traffic_source = new(64'd6, 20000);
 
         // east boundary only, then a fabric reset brings back both
@@ -1629,8 +1630,10 @@ module swd_tb;
         #0.44;
         fabric_rst_n = 1;
         wait_ready(500, "after the fabric reset ends");
+        ready_edge = ready_rose_edge;
 
-        // poll STATUS until core ready crosses, within its stated lag
+        // poll STATUS until core ready crosses, within its stated lag from
+        // the first rise of cl_ready, since cl_ready can fall again at once
         forever begin
             read_ok(ADDR_STATUS, data, "after both resets");
             if (data[STATUS_CORE_RESET]) begin
@@ -1641,8 +1644,8 @@ module swd_tb;
                 break;
             end
             // read_ok returns in the data phase, one edge before its end
-            if (fabric_edge + 1 - ready_rose_edge >= CORE_READY_BOUND) begin
-                fail($sformatf("STATUS 0x%02h at %0d fabric_clk edges after cl_ready rose", data, fabric_edge + 1 - ready_rose_edge));
+            if (fabric_edge + 1 - ready_edge >= CORE_READY_BOUND) begin
+                fail($sformatf("STATUS 0x%02h at %0d fabric_clk edges after cl_ready rose", data, fabric_edge + 1 - ready_edge));
                 break;
             end
         end
