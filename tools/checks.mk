@@ -12,7 +12,9 @@ CHECKS_RUN = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(CHECKS_THREADS) taskset -c $
 #
 # The wires are those that the sign-off runs of both levels extracted at the
 # session's corner, and each run's report must name the current DEF. laypnr's
-# own extraction read a path inside the tile 9 ps slower than sign-off did.
+# own extraction read a path inside the tile 9 ps slower than sign-off did. A
+# report names its inputs relative to the checkout it ran in, so a DEF given by
+# its full path (another build of the same layouts) is matched by its ending.
 #
 # laypnr times the inputs of a gate that it takes to carry one signal as
 # switching together, which the sign-off timer does not. The lane inputs at the
@@ -33,9 +35,14 @@ FLAT_LAYOUTS = $(TILE_BUILD)/final.def:$(FLAT_SIGNOFF)/swd_tile/report.json \
 	$(TOP_BUILD)/final.def:$(FLAT_SIGNOFF)/swd_top/report.json
 FLAT_TIMER_SETTINGS = set_joint_inputs 0
 
+# The tile's port budgets outside the tile, in ps, from constraints/swd_tile/control.sdc.
+# The slow func session reports how much of each the top uses, in slow_func_budgets.rpt.
+FLAT_BUDGETS ?= rst_n 400 seq_cmd 400 seq_en 400 cfg_ 400 round_load 400 round_data 450 \
+	seq_settled 800 seq_peeled 800 seq_fault 800 corr_data 800
+
 FLAT_TIMING = TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) TILE_NETLIST=$(FLAT_TILE_NETLIST) \
 	TILE_SPEF=$(FLAT_TILE_SPEF) TIMER_SETTINGS="$(FLAT_TIMER_SETTINGS)" CROSSINGS_SDC=$(FLAT_CROSSINGS) OUT=$(TIMING_DIR) \
-	$(CHECKS_RUN) flow/checks/flat_timing.tcl
+	PORT_BUDGETS="$(FLAT_BUDGETS)" $(CHECKS_RUN) flow/checks/flat_timing.tcl
 
 flat-timing:
 	@mkdir -p $(TIMING_DIR)
@@ -43,8 +50,9 @@ flat-timing:
 	@for layout in $(FLAT_LAYOUTS); do \
 	    python3 -c 'import hashlib, json, sys; \
 	        digest = hashlib.sha256(open(sys.argv[1], "rb").read()).hexdigest(); \
-	        named = json.load(open(sys.argv[2]))["inputs"].get(sys.argv[1]); \
-	        sys.exit(None if named == digest else sys.argv[2] + " was not run on " + sys.argv[1])' \
+	        inputs = json.load(open(sys.argv[2]))["inputs"]; \
+	        named = [inputs[key] for key in inputs if sys.argv[1] == key or sys.argv[1].endswith("/" + key)]; \
+	        sys.exit(None if digest in named else sys.argv[2] + " was not run on " + sys.argv[1])' \
 	        $${layout%%:*} $${layout#*:} || exit 1; \
 	done
 	@printf "%-6s %-6s %-6s %10s %12s %9s %13s\n" corner mode check WNS TNS violating unconstrained > $(TIMING_DIR)/summary.txt

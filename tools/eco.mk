@@ -174,8 +174,8 @@ $(ECO_BUILD)/crossings.sdc: constraints/swd_top/crossings.sdc constraints/swd_to
 
 flat-timing-eco: $(ECO_BUILD)/crossings.sdc
 	$(MAKE) --no-print-directory flat-timing $(ECO_CHECK_VARS) TIMING_DIR=$(ECO_CHECKS_DIR)/timing \
-		FLAT_TOP_SPEF='build/signoff/swd_top_eco/parasitics/$$$$kit.spef' \
-		FLAT_LAYOUTS="$(TILE_BUILD)/final.def:build/signoff/swd_tile/report.json $(ECO_BUILD)/final.def:build/signoff/swd_top_eco/report.json" \
+		FLAT_TOP_SPEF='$(FLAT_SIGNOFF)/swd_top_eco/parasitics/$$$$kit.spef' \
+		FLAT_LAYOUTS="$(TILE_BUILD)/final.def:$(FLAT_SIGNOFF)/swd_tile/report.json $(ECO_BUILD)/final.def:$(FLAT_SIGNOFF)/swd_top_eco/report.json" \
 		FLAT_SDC_func=constraints/swd_top_eco/func.sdc FLAT_CROSSINGS=$(ECO_BUILD)/crossings.sdc
 
 metrics-eco:

@@ -108,13 +108,18 @@ reset-sim-rtl-1000: eco-sources
 reset-sim-top-1000:
 	$(MAKE) --no-print-directory reset-sim-top $(GRADE_CHECK_VARS) RESET_SIM_DIR=$(GRADE_CHECKS_DIR)/reset
 
+# The grade's tile port budgets, from constraints/swd_tile_1000/control.sdc
+GRADE_FLAT_BUDGETS = rst_n 480 seq_cmd 480 seq_en 480 cfg_ 480 round_load 400 round_data 450 \
+	seq_settled 650 seq_peeled 650 seq_fault 650 corr_data 650
+
 flat-timing-1000:
 	$(MAKE) --no-print-directory flat-timing $(GRADE_CHECK_VARS) TIMING_DIR=$(GRADE_CHECKS_DIR)/timing \
-		FLAT_TOP_SPEF='build/signoff/swd_top_1000/parasitics/$$$$kit.spef' \
-		FLAT_TILE_SPEF='build/signoff/swd_tile_1000/parasitics/$$$$kit.spef' \
-		FLAT_LAYOUTS="$(TILE_1000_BUILD)/final.def:build/signoff/swd_tile_1000/report.json $(TOP_1000_BUILD)/final.def:build/signoff/swd_top_1000/report.json" \
+		FLAT_TOP_SPEF='$(FLAT_SIGNOFF)/swd_top_1000/parasitics/$$$$kit.spef' \
+		FLAT_TILE_SPEF='$(FLAT_SIGNOFF)/swd_tile_1000/parasitics/$$$$kit.spef' \
+		FLAT_LAYOUTS="$(TILE_1000_BUILD)/final.def:$(FLAT_SIGNOFF)/swd_tile_1000/report.json $(TOP_1000_BUILD)/final.def:$(FLAT_SIGNOFF)/swd_top_1000/report.json" \
 		FLAT_SDC_func=constraints/swd_top_1000/func.sdc FLAT_SDC_shift=constraints/swd_top_1000/shift.sdc \
-		FLAT_SDC_capture=constraints/swd_top_1000/capture.sdc FLAT_CROSSINGS=constraints/swd_top_1000/crossings.sdc
+		FLAT_SDC_capture=constraints/swd_top_1000/capture.sdc FLAT_CROSSINGS=constraints/swd_top_1000/crossings.sdc \
+		FLAT_BUDGETS="$(GRADE_FLAT_BUDGETS)"
 
 metrics-1000:
 	$(MAKE) --no-print-directory metrics $(GRADE_CHECK_VARS) METRICS_DIR=$(GRADE_CHECKS_DIR)/metrics \
