@@ -323,13 +323,19 @@ found by the grade's first sign-off run.
      - power ratios (idle)
    * - G6
      - The bench's fabric_reset run, at a core period of 1.0 ns. After both
-       resets it waits for cl_ready and then reads STATUS at once. cfg_valid
-       rose 2.9 ns before the read's address phase, and STATUS bit 0 follows
-       it through a two-flop synchroniser on fabric_clk, which the interface
-       document lets lag by two fabric_clk cycles. The read sees 0x08 and the
-       run fails, on the RTL and on both netlists.
+       resets it waits for cl_ready and then reads STATUS at once. STATUS
+       bit 0 follows cfg_valid through a two-flop synchroniser on
+       fabric_clk, which the interface document lets lag by two fabric_clk
+       cycles. cfg_valid rose one core cycle before cl_ready, and the read's
+       address phase fell on the second fabric_clk edge after cl_ready rose,
+       the edge at which bit 0 leaves the synchroniser. The read sees 0x08
+       and the run fails, on the RTL and on both netlists.
      - serious
-     - None in this release. The bench and the RTL are locked as those of
-       release 1.1, and the run passes at 1.176 ns. The bench must allow the
-       documented lag before it reads STATUS.
-     - listed in signoff/pending (bench, gatesim, coverage, mutants)
+     - The bench polls STATUS after both resets until bit 0 is set, and
+       fails if a read whose data phase ends 4 or more fabric_clk edges
+       after cl_ready first rose still sees it clear, or if bit 2 is set.
+       The interface document (Registers, STATUS) states that bound. The
+       RTL is unchanged.
+     - fabric_reset run at 1.0 and 1.176 ns on RTL and both netlists, with
+       and without the ECO's bench patch; planted faults status_ready_stuck
+       and status_ready_late (run record "Release 1.2 sign-off")

@@ -50,9 +50,9 @@ Release 1.2, the 1,000 MHz grade
 ================================
 
 Release 1.2 runs core_clk at 1,000 MHz and is built to drop into the same
-place in the chip as release 1.1. It is not signed off: one run of the locked
-bench fails at a core period of 1.0 ns (README, Status), while every timing,
-layout, power and IR check of both levels passes. For the chip's top level:
+place in the chip as release 1.1. Both levels are signed off, with every
+timing, layout, power, IR, testbench and equivalence check passing at
+1,000 MHz (README, Status). For the chip's top level:
 
 * Unchanged: the outline, every port, its pin shape, layer and position, the
   pin order, the M8 and M9 grid and the bump points, the register map, the
@@ -66,6 +66,11 @@ layout, power and IR check of both levels passes. For the chip's top level:
   and checks differ from release 1.1's, and its SDC, whose core_clk period is
   1,000 ps and whose crossing and reset bounds are 1,000 ps. No view of the
   grade holds an SLVT cell.
+* Software: after a core reset, wait for STATUS[0] (core ready) by polling
+  it. A read that ends fewer than 4 fabric_clk edges after cl_ready first
+  rises can still return 0 (interface document, Registers, STATUS). This
+  holds for every release, because the RTL is the same. At 1,000 MHz the
+  testbench's first read after cl_ready rises returns 0.
 * Port timing: the cl\_ and pf\_ ports keep 470 ps outside, so the unit keeps
   495 ps of the 1,000 ps cycle for its side. The ahb\_, test and scan budgets
   do not change. The margins below are those of the grade's sign-off run.

@@ -966,6 +966,153 @@ clocked about one insertion delay (about 280 ps) early. That leaves about
 900 ps from the sequencer flop to the gate, of which the tile keeps about
 900 - 35 - 400 = 465 ps.
 
+The top's use of these budgets was measured on release 1.1's routed top after
+the ECO, flat, at SS in func mode (flat timing check, budget report, in the
+clean-checkout run of run record "Release 1.2 sign-off"). An input's figure is
+its latest arrival at the first cells behind the tile port, and an output's is
+the output delay that would leave the tile the required time that the top
+gives it, both against the tile's own mean register clock arrival. The tile's
+short wire between port and cell counts as outside, so the figures can only
+overstate the use.
+
+.. list-table:: Outside used at 850 MHz, release 1.1, in ps (over the budget in bold)
+   :header-rows: 1
+   :widths: 16 10 9 9 9 9 9 9 9 9 12
+
+   * - Ports
+     - Budget
+     - Tile 0
+     - Tile 1
+     - Tile 2
+     - Tile 3
+     - Tile 4
+     - Tile 5
+     - Tile 6
+     - Tile 7
+     - Flat slack
+   * - rst_n
+     - 400
+     - 317
+     - **404**
+     - 356
+     - 368
+     - **431**
+     - **533**
+     - **627**
+     - **680**
+     - 251
+   * - seq_cmd
+     - 400
+     - **464**
+     - **407**
+     - 363
+     - 358
+     - **484**
+     - **544**
+     - **596**
+     - **653**
+     - 254
+   * - seq_en
+     - 400
+     - 356
+     - 296
+     - 249
+     - 180
+     - 293
+     - 337
+     - **456**
+     - **527**
+     - 285
+   * - cfg\_
+     - 400
+     - 358
+     - 306
+     - 199
+     - 194
+     - 244
+     - 322
+     - 375
+     - **423**
+     - 511
+   * - round_load
+     - 400
+     - 311
+     - 305
+     - 239
+     - 168
+     - 231
+     - 301
+     - 361
+     - 365
+     - 249
+   * - round_data
+     - 450
+     - 220
+     - 251
+     - 233
+     - 238
+     - 228
+     - 231
+     - 237
+     - 222
+     - 625
+   * - seq_settled
+     - 800
+     - 505
+     - 466
+     - 394
+     - 433
+     - 481
+     - 594
+     - 669
+     - 678
+     - 237
+   * - seq_peeled
+     - 800
+     - 428
+     - 388
+     - 307
+     - 230
+     - 317
+     - 401
+     - 395
+     - 383
+     - 502
+   * - seq_fault
+     - 800
+     - 572
+     - 504
+     - 402
+     - 396
+     - 497
+     - 612
+     - 673
+     - 782
+     - 137
+   * - corr_data
+     - 800
+     - 212
+     - 212
+     - 232
+     - 337
+     - 368
+     - 475
+     - 450
+     - 224
+     - 403
+
+The flat slack is the worst setup slack of the unit through that group of
+ports, over all eight tiles. The results stay inside their 800 ps, but the
+sequencer inputs of the far tiles do not: the top uses up to 680 ps on
+rst_n, 653 ps on seq_cmd and 527 ps on seq_en against 400 ps, because the
+sequencer flops are clocked late on the top's tree and the wire to tiles 0
+and 7 is buffered. This is a weakness of release 1.1. A tile rebuilt within
+its budget could still pass alone and fail in the unit. The frozen layouts
+are not changed for it, because the unit itself keeps at least 251 ps of
+flat setup slack through every one of these ports (and 137 ps through
+seq_fault). cfg\_tile_id and, except at tile 7, cfg\_boundary_east are tied
+inside the tile and are not timed.
+
 At the top, the write data runs from the beat register near the centre of the
 south band to all eight SRAMs in one cycle, with 50 ps of setup and hold at the
 SRAM. SRAM 7's far pins are about 220 um east and up to about 110 um north,
@@ -1227,8 +1374,10 @@ power 28.3% of full-load power.
 Release 1.2 is a second grade of release 1.1's function with core_clk at
 1,000 MHz. It has release 1.0's tile and top outlines, the same pins in the
 same order and the same M8 and M9 grid and bumps, so that either grade drops
-into the same place in the chip. The RTL (release 1.1's, with its patch) and
-the testbench are those of release 1.1. Every other figure of this
+into the same place in the chip. The RTL is release 1.1's, with its patch.
+The testbench is release 1.1's with one change, a STATUS poll after both
+resets (design review, row G6), and release 1.1 was signed off again with it.
+Every other figure of this
 specification holds at the new clock, and power and IR are taken at the
 grade's own full load.
 
@@ -1309,6 +1458,142 @@ sequencer input and gave the results 620 ps. On the first layout of the grade
 the top used up to 478 ps on rst_n, 474 ps on seq_cmd and 409 ps on seq_en,
 and 624 ps on tile 7's seq_settled (design review, rows G1 and G2), so a tile
 rebuilt within that split could pass alone and fail in the unit.
+
+The same measurement on the grade's routed top (Grade layout 2, in the
+clean-checkout run of run record "Release 1.2 sign-off") finds the new split
+held everywhere but at one port:
+
+.. list-table:: Outside used at 1,000 MHz, release 1.2, in ps (over the budget in bold)
+   :header-rows: 1
+   :widths: 16 10 9 9 9 9 9 9 9 9 12
+
+   * - Ports
+     - Budget
+     - Tile 0
+     - Tile 1
+     - Tile 2
+     - Tile 3
+     - Tile 4
+     - Tile 5
+     - Tile 6
+     - Tile 7
+     - Flat slack
+   * - rst_n
+     - 480
+     - 388
+     - 322
+     - 192
+     - 210
+     - 293
+     - 353
+     - 450
+     - 453
+     - 284
+   * - seq_cmd
+     - 480
+     - 365
+     - 311
+     - 281
+     - 279
+     - 378
+     - 421
+     - 446
+     - **483**
+     - 228
+   * - seq_en
+     - 480
+     - 278
+     - 217
+     - 182
+     - 179
+     - 244
+     - 338
+     - 364
+     - 422
+     - 205
+   * - cfg\_
+     - 480
+     - 364
+     - 304
+     - 196
+     - 181
+     - 307
+     - 374
+     - 362
+     - 421
+     - 329
+   * - round_load
+     - 400
+     - 286
+     - 280
+     - 212
+     - 144
+     - 212
+     - 263
+     - 289
+     - 346
+     - 183
+   * - round_data
+     - 450
+     - 210
+     - 205
+     - 246
+     - 241
+     - 253
+     - 243
+     - 230
+     - 229
+     - 360
+   * - seq_settled
+     - 650
+     - 504
+     - 468
+     - 393
+     - 404
+     - 383
+     - 578
+     - 580
+     - 591
+     - 157
+   * - seq_peeled
+     - 650
+     - 239
+     - 172
+     - 139
+     - 366
+     - 350
+     - 412
+     - 449
+     - 479
+     - 228
+   * - seq_fault
+     - 650
+     - 457
+     - 397
+     - 356
+     - 394
+     - 488
+     - 457
+     - 556
+     - 577
+     - 166
+   * - corr_data
+     - 650
+     - 189
+     - 189
+     - 202
+     - 199
+     - 242
+     - 250
+     - 206
+     - 208
+     - 504
+
+seq_cmd[2] at tile 7 takes 483 ps, 2.7 ps over its 480 ps. Up to 4.6 ps of
+that figure is the tile's own wire from the port to its input buffer, which
+the tile alone times at about 1.1 ps, so the top's real overrun is about
+1.6 ps. It is a listed weakness of release 1.2, covered by 228 ps of flat
+setup slack through that port, and the frozen layout is not changed for it.
 
 The paths named in the requirements' known risks then work out as follows.
 

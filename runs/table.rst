@@ -298,3 +298,23 @@ tree. Commits are those of the RTL and scripts that the run used.
      - 0
      - 4,752 (tile), 2,212 (top own cells)
      - 411027c
+   * - Release 1.2 sign-off, clean checkout
+     - unit
+     - make signoff: 20 of 20 steps; every level of both grades SIGNOFF PASS with the STATUS poll in the testbench; all own checks pass
+     - +41.9 (tile), +83.0 (top), +41.8 (flat)
+     - 0
+     - +7.4 (tile), +9.1 (top and flat, FF)
+     - layouts of Grade layout 2
+     - 0
+     - 4,752 (tile), 2,212 (top own cells)
+     - add02f6
+   * - Release 1.2 release runs
+     - unit
+     - release bars in the workspace: swd_tile, swd_tile_1000, swd_top_eco and swd_top_1000 SIGNOFF PASS, lock and record compared
+     - as the clean checkout
+     - 0
+     - as the clean checkout
+     - layouts of Grade layout 2 and ECO 1
+     - 0
+     - as the clean checkout
+     - add02f6
