@@ -15,7 +15,9 @@ set spec_supply_layer M6
 set spec_lane_layers {M4 M6}
 
 # Ceiling at placement, leaving room for the clock tree and hold buffers to come
-set max_placed_utilization 0.68
+if {![info exists max_placed_utilization]} {
+    set max_placed_utilization 0.68
+}
 
 set database $::env(BUILD)/3_place.odb
 if {[info exists ::env(CHECK_DB)]} {
@@ -301,7 +303,9 @@ proc through_buffers {net} {
 set scan_flops 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match SDFH* $master]} {
+    if {[string match spare_* [$inst getName]]} {
+        continue
+    } elseif {[string match SDFH* $master]} {
         incr scan_flops
     } elseif {[regexp {^(DFF|SDF|DHL|DLL)} $master]} {
         fail "flop [$inst getName] ($master) is not a scan flop"
@@ -378,6 +382,27 @@ foreach end [through_buffers [[$block findBTerm scan_en] getNet]] {
 result "SE pins on scan_en" $enabled
 if {$enabled != $scan_flops} {
     fail "scan_en reaches $enabled of $scan_flops scan flops"
+}
+
+# Spare cells: off the chains, every input on a tie cell
+if {[info exists spare_masters]} {
+    set spares 0
+    foreach inst [$block getInsts] {
+        if {![string match spare_* [$inst getName]]} {
+            continue
+        }
+        incr spares
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && ([$iterm getNet] eq "NULL" || ![string match spare_*_tie [[$iterm getNet] getName]])} {
+                fail "spare cell [$inst getName] has input [[$iterm getMTerm] getName] off its tie net"
+            }
+        }
+    }
+    set planned [expr {$spare_columns * $spare_rows * ([llength $spare_masters] + 1)}]
+    result "spare cells" $spares
+    if {$spares != $planned} {
+        fail "$spares spare cells, not the $planned planned"
+    }
 }
 
 # Routing layers

@@ -46,15 +46,7 @@ set row_height [expr {double([$site getHeight]) / $dbu}]
 set margin_x [expr {$core_margin_sites * $site_width}]
 set margin_y [expr {$core_margin_rows * $row_height}]
 
-# Outline
-# The top is 1.6:1 with the tiles in one row: 40 um of margins, eight tiles and
-# seven 10 um channels across, and the tile plus 166 um of channel, SRAM band
-# and south band up. So the die height is 5 W - 97.25 for a die width W, and
-# the core area fixes W through a quadratic. The outline was fixed at RTL
-# freeze from the synthesised cell area then (3,915.5 um2 at 56%), so that the
-# top's floorplan no longer moves with the netlist.
-set core_sites 876
-set core_rows 547
+# Outline, in sites and rows of the core (settings)
 set core_width [expr {$core_sites * $site_width}]
 set core_height [expr {$core_rows * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
@@ -286,7 +278,6 @@ puts $report [format "netlist cell area   %.1f um2" $cell_area]
 puts $report [format "die                 %.3f x %.3f um" $die_width $die_height]
 puts $report [format "core                %.3f x %.3f um (%d rows of %d sites)" $core_width $core_height $core_rows $core_sites]
 puts $report [format "utilization         %.1f %% of the core" [expr {100 * $cell_area / ($core_width * $core_height)}]]
-puts $report [format "top outline         %.1f x %.1f um" [expr {8 * $die_width + 110}] [expr {$die_height + 166}]]
 puts $report [format "lane band           %.3f um" $band]
 puts $report [format "M5 strap pairs      %d at %.3f um from x = %.3f um" $m5_pairs $m5_strap_pitch [expr {$margin_x + $m5_offset}]]
 puts $report [format "south pin step      %.3f um" $pin_step]

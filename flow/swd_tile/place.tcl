@@ -24,6 +24,18 @@ for {set k 0} {$k < $scan_chain_count} {incr k} {
 set chains [stitch_scan_chains $in_ports $out_ports]
 report_scan_chains $chains $build/reports/scan_chains.rpt
 
+# Spare cells, off the chains
+if {[info exists spare_masters]} {
+    source $repository/flow/common/spares.tcl
+    set core [[ord::get_db_block] getCoreArea]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set points [spare_grid [expr {double([$core xMin]) / $dbu}] [expr {double([$core yMin]) / $dbu}] \
+        [expr {double([$core xMax]) / $dbu}] [expr {double([$core yMax]) / $dbu}] $spare_columns $spare_rows]
+    set spares [place_spare_groups spare_ $spare_masters $spare_tie $points]
+    set_dont_touch [get_nets spare_*_tie]
+    report_spare_groups $spares $build/reports/spare_cells.rpt
+}
+
 # Port buffers
 # Sign-off wants a buffer between every switching port and the registers
 # behind it. They go in ahead of the timing-driven pass, which places them.

@@ -12,6 +12,16 @@ set core_margin_rows 4
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
+# Outline
+# The top is 1.6:1 with the tiles in one row: 40 um of margins, eight tiles and
+# seven 10 um channels across, and the tile plus 166 um of channel, SRAM band
+# and south band up. So the die height is 5 W - 97.25 for a die width W, and
+# the core area fixes W through a quadratic. The outline was fixed at RTL
+# freeze from the synthesised cell area then (3,915.5 um2 at 56%), so that the
+# top's floorplan no longer moves with the netlist.
+set core_sites 876
+set core_rows 547
+
 # Pins
 set eastward_layer M4
 set westward_layer M6

@@ -303,8 +303,12 @@ set west_pins [concat scan_en [bus scan_in 6] [bus scan_out 6] \
     ahb_hsel ahb_hready ahb_hwrite [bus ahb_htrans 2] [bus ahb_hsize 3] [bus ahb_hburst 3] \
     [bus ahb_hprot 4] [bus ahb_haddr 12] [bus ahb_hwdata 32] ahb_hreadyout ahb_hresp [bus ahb_hrdata 32]]
 set west_end [pin_line $west_pins $west_pin_layer west $west_pin_start $west_pin_step]
-if {$west_end > $sram_y} {
-    error "west pins reach y = $west_end um, above the south band"
+set west_limit $sram_y
+if {[info exists west_pins_beside_srams] && $west_pins_beside_srams} {
+    set west_limit [expr {$sram_y + $sram_height}]
+}
+if {$west_end > $west_limit} {
+    error "west pins reach y = $west_end um, above y = $west_limit um"
 }
 
 set unplaced {}

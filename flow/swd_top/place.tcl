@@ -310,6 +310,23 @@ if {$longest > 1.05 * $mean} {
     error "longest chain $longest flops is over 5% above the mean $mean"
 }
 
+# Spare cells, off the chains, in the rows below the tile row
+if {[info exists spare_masters]} {
+    source $repository/flow/common/spares.tcl
+    set spare_top 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq "swd_tile"} {
+            set spare_top [expr {double([[$inst getBBox] yMin]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+        }
+    }
+    set die [[ord::get_db_block] getDieArea]
+    set points [spare_grid 0 0 [expr {double([$die xMax]) / [[ord::get_db_block] getDbUnitsPerMicron]}] \
+        $spare_top $spare_columns $spare_rows]
+    set spares [place_spare_groups spare_ $spare_masters $spare_tie $points]
+    set_dont_touch [get_nets spare_*_tie]
+    report_spare_groups $spares $build/reports/spare_cells.rpt
+}
+
 # Port buffers
 # Sign-off wants a buffer between every switching port and the logic behind
 # it. They go in ahead of the timing-driven pass, which places them.
