@@ -39,6 +39,7 @@ include tools/tools.mk
 -include tools/ir.mk
 -include tools/eco.mk
 -include tools/grade.mk
+-include tools/compact.mk
 
 .PHONY: ci ci-flow bench mutants coverage signoff handoff-1.0 signoff-tile signoff-top release-tile release-top doc-pictures layout-tile layout-top handoff synth-tile synth-top equiv-tile prove-synth-tile early-tile early-top FORCE
 FORCE:
