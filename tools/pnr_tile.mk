@@ -9,7 +9,7 @@ PNR_TILE = BUILD=$(TILE_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(PNR_THREAD
 TILE_LAYOUT_SETUP = flow/swd_tile/setup.tcl flow/swd_tile/settings.tcl $(TILE_GRADE_SETTINGS) $(TILE_SDC_FILES)
 TILE_FLOORPLAN_INPUTS = $(TILE_BUILD)/synth.v flow/swd_tile/floorplan.tcl $(TILE_LAYOUT_SETUP)
 TILE_SCAN_INPUTS = $(TILE_BUILD)/1_floorplan.odb flow/swd_tile/scan.tcl flow/common/scan.tcl $(TILE_LAYOUT_SETUP)
-TILE_PLACE_INPUTS = $(TILE_BUILD)/2_scan.odb flow/swd_tile/place.tcl flow/common/scan.tcl $(TILE_LAYOUT_SETUP)
+TILE_PLACE_INPUTS = $(TILE_BUILD)/2_scan.odb flow/swd_tile/place.tcl flow/common/scan.tcl flow/common/spares.tcl $(TILE_LAYOUT_SETUP)
 
 .PHONY: floorplan-tile scan-tile place-tile check-floorplan-tile image-tile
 

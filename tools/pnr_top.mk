@@ -15,7 +15,7 @@ TOP_LAYOUT_SETUP = flow/swd_top/setup.tcl flow/swd_top/settings.tcl $(TOP_GRADE_
 TOP_FLOORPLAN_INPUTS = $(TOP_BUILD)/synth.v $(TILE_BUILD)/swd_tile.lef flow/swd_top/floorplan.tcl \
 	flow/swd_top/pdn.tcl flow/swd_top/bumps.tcl $(TOP_LAYOUT_SETUP)
 TOP_SCAN_INPUTS = $(TOP_BUILD)/1_floorplan.odb flow/swd_top/scan.tcl flow/common/scan.tcl $(TOP_LAYOUT_SETUP)
-TOP_PLACE_INPUTS = $(TOP_BUILD)/2_scan.odb flow/swd_top/place.tcl flow/common/scan.tcl $(TOP_LAYOUT_SETUP)
+TOP_PLACE_INPUTS = $(TOP_BUILD)/2_scan.odb flow/swd_top/place.tcl flow/common/scan.tcl flow/common/spares.tcl $(TOP_LAYOUT_SETUP)
 
 .PHONY: abstract-tile floorplan-top scan-top place-top image-top
 
