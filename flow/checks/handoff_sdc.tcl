@@ -43,6 +43,16 @@ if {$role eq "standalone" && [llength [helper_left]]} {
     fail "the session has [helper_left] before the constraints are read"
 }
 
+# The shipped file must be plain SDC: SDC commands and object queries with
+# literal arguments, and no control flow, variable or other command
+if {$role eq "standalone"} {
+    set faults [plain_sdc_faults $sdc]
+    foreach fault $faults {
+        fail "not plain SDC, $fault"
+    }
+    puts "plain SDC: [llength $faults] faults"
+}
+
 set tile_views {}
 if {$design eq "swd_top"} {
     set tile_views $::env(TILE_VIEWS)

@@ -368,10 +368,27 @@ proc outputs {clock late early patterns} {
     set_output_delay -clock $clock -min [expr {$early - $::latency($clock)}] $targets
 }
 
-# Core period and the tile's lane, result and sequencer budgets of the grade
+# Core period and the tile's lane, result and sequencer budgets of the grade,
+# then the budget of any port group that differs from its class, by name
 lassign {1176 575 800 400} core_period lane_budget result_budget sequencer_budget
+set group_budgets {}
 if {[info exists ::env(VIEW_BUDGETS)] && $::env(VIEW_BUDGETS) ne ""} {
-    lassign $::env(VIEW_BUDGETS) core_period lane_budget result_budget sequencer_budget
+    set group_budgets [lassign $::env(VIEW_BUDGETS) core_period lane_budget result_budget sequencer_budget]
+}
+set budgets [dict create seq_en $sequencer_budget round_load 400 round_data 450 corr_data $result_budget]
+if {[llength $group_budgets] % 2} {
+    error "VIEW_BUDGETS: '$group_budgets' names a port group without its budget"
+}
+foreach {group budget} $group_budgets {
+    if {![dict exists $budgets $group]} {
+        error "VIEW_BUDGETS: no port group $group, only [join [dict keys $budgets] {, }]"
+    }
+    dict set budgets $group $budget
+}
+foreach budget [concat $core_period $lane_budget $result_budget $sequencer_budget [dict values $budgets]] {
+    if {![string is integer -strict $budget]} {
+        error "VIEW_BUDGETS: '$budget' is not a budget in ps"
+    }
 }
 
 # Ports held constant in func, and inputs that the unit never reads
@@ -382,10 +399,12 @@ if {$design eq "swd_tile"} {
     clock clk $core_period
     inputs clk $lane_budget -10 {east_in* west_in* scan_in*}
     outputs clk $lane_budget -10 {east_out* west_out* scan_out*}
-    inputs clk $sequencer_budget -10 {rst_n seq_cmd* cfg_* seq_en}
-    inputs clk 400 -10 {round_load}
-    inputs clk 450 -10 {round_data*}
-    outputs clk $result_budget -10 {seq_settled seq_peeled seq_fault corr_data*}
+    inputs clk $sequencer_budget -10 {rst_n seq_cmd* cfg_*}
+    inputs clk [dict get $budgets seq_en] -10 {seq_en}
+    inputs clk [dict get $budgets round_load] -10 {round_load}
+    inputs clk [dict get $budgets round_data] -10 {round_data*}
+    outputs clk $result_budget -10 {seq_settled seq_peeled seq_fault}
+    outputs clk [dict get $budgets corr_data] -10 {corr_data*}
 } else {
     clock core_clk $core_period
     clock fabric_clk 2000

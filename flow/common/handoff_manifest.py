@@ -25,7 +25,8 @@ NOTES = (
      "Functional mode only, from the func constraints without port drivers and loads. "
      "Scan shift is timed by the shift constraints alone."),
     ("*_func.sdc *_shift.sdc",
-     "Each stands alone. Port delays count from one register's clock pin for each clock, "
+     "Each stands alone as plain SDC, with literal values and object queries only. "
+     "Port delays count from one register's clock pin for each clock, "
      "the register nearest the mean clock arrival at the slow, typical and fast corners "
      "of the final layout."),
 )
