@@ -15,7 +15,9 @@ TOP_RUN_COMMIT ?= $(shell git rev-parse --short HEAD)
 HANDOFF_CONSTRAINTS_swd_tile ?= constraints/swd_tile
 HANDOFF_CONSTRAINTS_swd_top ?= constraints/swd_top
 
-# Core period and the tile's lane, result and sequencer budgets for the read-back (ps)
+# Core period and the tile's lane, result and sequencer budgets for the read-back
+# (ps), then any port group whose budget differs from its class (seq_en,
+# round_load, round_data, corr_data), by name
 HANDOFF_VIEW_BUDGETS ?= 1176 575 800 400
 
 HANDOFF_PNR = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(HANDOFF_THREADS) taskset -c $(HANDOFF_CPUS) laypnr -exit
@@ -52,8 +54,9 @@ define handoff_level
 endef
 
 # One mode's constraints as one file, with the project's own sourced files
-# copied in, then with the helper's reference registers resolved on the final
-# layout, so that the shipped file loads in any timer.
+# copied in, then written out as plain SDC on the final layout: the helper's
+# reference registers resolved, every value literal and only the branches that
+# hold, so that the shipped file loads in any timer.
 # $(call handoff_sdc,DESIGN,BUILD,MODE,RUN)
 define handoff_sdc
 	@mkdir -p $(HANDOFF)/$(1) $(HANDOFF_WORK)/$(1)
@@ -105,7 +108,8 @@ handoff-check:
 # project's constraints with the helper and the corners that resolved the
 # shipped file, then under the shipped file at the slow corner in a session
 # that never loads the helper, and the slack of the ports and of every
-# crossing and bound at the slow corner compared.
+# crossing and bound at the slow corner compared. The shipped file must also
+# be plain SDC.
 handoff-sdc-check:
 	@mkdir -p $(HANDOFF_CHECKS)
 	@rm -f $(HANDOFF_CHECKS)/*_sdc_* $(HANDOFF_CHECKS)/sdc_summary.txt
@@ -123,7 +127,9 @@ handoff-sdc-check:
 	            RESULTS=$${stem}_$$role.txt ORIGINAL=$${stem}_original.txt TIMER_SETTINGS="$(FLAT_TIMER_SETTINGS)" \
 	            $(HANDOFF_PNR) flow/checks/handoff_sdc.tcl > $$log 2>&1 && grep -q "^SDC CHECK PASS" $$log; then result=PASS; \
 	        else result=FAIL; failed=$$((failed + 1)); grep "^FAIL:" $$log | head -5; tail -2 $$log; fi; \
-	        printf "%-4s %-9s %-6s %-10s %-13s %s\n" $$result $$design $$mode $$role \
+	        plain=-; \
+	        if [ $$role = standalone ]; then plain="not plain"; grep -q '^plain SDC: 0 faults' $$log && plain=plain; fi; \
+	        printf "%-4s %-9s %-6s %-10s %-9s %-13s %s\n" $$result $$design $$mode $$role "$$plain" \
 	            "$$(grep -c '^crossing' $${stem}_$$role.txt 2>/dev/null || true) crossings" \
 	            "$$(grep -h '^reference' $${stem}_$$role.txt 2>/dev/null | cut -d' ' -f2- | tr '\n' ' ')" >> $(HANDOFF_CHECKS)/sdc_summary.txt; \
 	    done; \
@@ -134,3 +140,17 @@ handoff-sdc-check:
 handoff-manifest:
 	python3 flow/common/handoff_manifest.py $(HANDOFF) \
 	    --level swd_tile "$(TILE_RUN)" $(TILE_RUN_COMMIT) --level swd_top "$(TOP_RUN)" $(TOP_RUN_COMMIT)
+
+# Hand-off of the compact derivative (release 1.3), in a folder of its own. The
+# tile's sequencer and result classes take the shares of rst_n, seq_cmd, cfg_
+# and the flags, and seq_en, round_load and corr_data their own.
+HANDOFF_COMPACT = build/handoff_compact
+HANDOFF_COMPACT_VARS = $(COMPACT_TOP_VARS) HANDOFF=$(HANDOFF_COMPACT) \
+	HANDOFF_CONSTRAINTS_swd_tile=constraints/swd_tile_compact HANDOFF_CONSTRAINTS_swd_top=constraints/swd_top_eco \
+	HANDOFF_VIEW_BUDGETS="1176 575 870 760 seq_en 610 round_load 450 corr_data 560" \
+	TILE_RUN="Compact layout 1, tile" TOP_RUN="Compact layout 1, top"
+
+.PHONY: handoff-compact
+
+handoff-compact:
+	$(MAKE) --no-print-directory handoff-views handoff-manifest handoff-check $(HANDOFF_COMPACT_VARS)
