@@ -215,6 +215,38 @@ foreach bterm [$block getBTerms] {
 result "lane pins" $lane_pins
 result "south pins" $south_pins
 
+# South pin order, west to east
+proc bus_bits {name width} {
+    set bits {}
+    for {set bit 0} {$bit < $width} {incr bit} {
+        lappend bits "$name\[$bit\]"
+    }
+    return $bits
+}
+set spec_south_order [concat [bus_bits scan_in 4] scan_en test_mode [bus_bits cfg_tile_id 3] cfg_boundary_east \
+    cfg_boundary_north [bus_bits corr_data 96] [bus_bits seq_cmd 3] seq_en clk rst_n seq_settled seq_peeled seq_fault \
+    round_load [bus_bits round_data 128] [bus_bits scan_out 4]]
+set south_order {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND} || [regexp {^(east|west)_} [$bterm getName]]} {
+        continue
+    }
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    lappend south_order [list [$bterm getName] [expr {[$box xMin] + [$box xMax]}]]
+}
+set south_order [lmap entry [lsort -integer -index 1 $south_order] {lindex $entry 0}]
+if {$south_order ne $spec_south_order} {
+    set index 0
+    foreach have $south_order want $spec_south_order {
+        if {$have ne $want} {
+            break
+        }
+        incr index
+    }
+    fail "south pin $index from the west is [lindex $south_order $index], not [lindex $spec_south_order $index]"
+}
+result "south pin order" [expr {$south_order eq $spec_south_order ? "as specified" : "changed"}]
+
 # Facing lanes: what one tile sends east arrives at the same height on the next tile's west edge
 set mismatched 0
 foreach {out in} {east_out west_in east_in west_out} {

@@ -37,9 +37,11 @@ name = "status_ready_late"
 build = "sh tests/faults/status_ready_late.sh build/swd_top_eco/src/rtl/swd_regs.sv"
 fails = "bench:run/test=fabric_reset"
 
-# Release 1.0's routed tile is the start: the derivative keeps its ports and
-# the edge and order of every pin, in a smaller outline
+# Release 1.0's routed tile is the start: the derivative keeps its ports. The
+# lane pins on M4 and M6 interleave differently on the shorter edge, so the
+# pins' order along each edge is held by the floorplan check instead (lane by
+# lane, facing pins at the same height, south pins by group).
 [frozen]
 start = "build/swd_tile/final.def"
-keep = ["ports", "pin_order"]
-reason = "the derivative is a new layout of the same tile, whose pins keep their edges and order so that the top's pin plan still holds"
+keep = ["ports"]
+reason = "the derivative is a new layout of the same tile with the same ports, in a smaller outline"
