@@ -183,9 +183,11 @@ ci-flow: synth-tile place-tile check-floorplan-tile equiv-tile early-tile synth-
 
 # Every step runs even when an earlier one fails; the last line counts them.
 # bench-eco runs the locked limits, the patched design and its bench of
-# release 1.1, and the -1000 steps the 1,000 MHz grade's.
+# release 1.1, design-1000 the 1,000 MHz grade's lock and design checks, and
+# ci-flow-compact the compact derivative's tile flow and both early checks.
+# The 1,000 MHz grade's tile flow (ci-flow-tile-1000) runs in make signoff.
 CI_STEPS = bench bench-eco mutants coverage synth-tile place-tile check-floorplan-tile equiv-tile early-tile synth-top early-top \
-	design-1000 ci-flow-tile-1000
+	design-1000 ci-flow-compact
 
 ci:
 	@passed=0; failed=0; \
@@ -240,7 +242,8 @@ OWN_CHECKS_1_0 = scan-sim-tile scan-sim-top reset-sim-rtl reset-sim-top flat-tim
 OWN_CHECKS = scan-sim-tile scan-sim-eco reset-sim-rtl-eco reset-sim-eco flat-timing-eco metrics-eco power-ratios-eco ir-margin-eco
 OWN_CHECKS_1000 = scan-sim-tile-1000 scan-sim-top-1000 reset-sim-rtl-1000 reset-sim-top-1000 flat-timing-1000 metrics-1000 \
 	power-ratios-1000 ir-margin-1000
-SIGNOFF_STEPS = signoff-tile signoff-eco $(OWN_CHECKS) signoff-tile-1000 signoff-top-1000 $(OWN_CHECKS_1000)
+SIGNOFF_STEPS = signoff-tile signoff-eco $(OWN_CHECKS) signoff-tile-1000 signoff-top-1000 $(OWN_CHECKS_1000) \
+	ci-flow-tile-1000 signoff-tile-compact signoff-top-compact $(OWN_CHECKS_COMPACT)
 
 # Each step leaves passed or failed in its own file, with its log beside it.
 # The tile's whole run comes first, since the top's run reads its result. The
@@ -262,19 +265,27 @@ $(STEP_DIR)/flat-timing-eco: $(STEP_DIR)/signoff-eco
 $(STEP_DIR)/ir-margin-eco: $(STEP_DIR)/power-ratios-eco
 $(STEP_DIR)/flat-timing-1000: $(STEP_DIR)/signoff-top-1000
 $(STEP_DIR)/ir-margin-1000: $(STEP_DIR)/power-ratios-1000
+$(STEP_DIR)/flat-timing-compact: $(STEP_DIR)/signoff-top-compact
+$(STEP_DIR)/ir-margin-compact: $(STEP_DIR)/power-ratios-compact
 
-# Both grades: the tiles' whole runs first, side by side, then the two tops
-# side by side with the own checks one at a time, six jobs each.
+# Every release: the tiles' whole runs first, side by side, then two tops side
+# by side with the own checks one at a time, six jobs each, then the compact
+# top with its own checks. Memory allows two tops' runs at once.
 signoff:
 	$(MAKE) --no-print-directory layout-tile
 	$(MAKE) --no-print-directory layout-top
 	$(MAKE) --no-print-directory layout-eco
 	$(MAKE) --no-print-directory layout-tile-1000
 	$(MAKE) --no-print-directory layout-top-1000
+	$(MAKE) --no-print-directory layout-tile-compact
+	$(MAKE) --no-print-directory layout-top-compact
 	@rm -rf $(STEP_DIR)
-	@$(MAKE) --no-print-directory -j 2 SIGNOFF_JOBS=6 $(STEP_DIR)/signoff-tile $(STEP_DIR)/signoff-tile-1000
+	@$(MAKE) --no-print-directory -j 3 SIGNOFF_JOBS=5 $(STEP_DIR)/signoff-tile $(STEP_DIR)/signoff-tile-1000 \
+	    $(STEP_DIR)/signoff-tile-compact $(STEP_DIR)/ci-flow-tile-1000
 	@$(MAKE) --no-print-directory -j 3 SIGNOFF_JOBS=6 $(STEP_DIR)/signoff-eco $(STEP_DIR)/signoff-top-1000 \
 	    $(addprefix $(STEP_DIR)/,$(OWN_CHECKS) $(OWN_CHECKS_1000))
+	@$(MAKE) --no-print-directory -j 2 SIGNOFF_JOBS=8 $(STEP_DIR)/signoff-top-compact \
+	    $(addprefix $(STEP_DIR)/,$(OWN_CHECKS_COMPACT))
 	@passed=$$(grep -l '^passed$$' $(addprefix $(STEP_DIR)/,$(SIGNOFF_STEPS)) 2>/dev/null | wc -l); \
 	total=$(words $(SIGNOFF_STEPS)); \
 	echo "$$passed of $$total passed"; \
