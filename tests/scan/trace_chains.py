@@ -315,9 +315,15 @@ def main():
     except (NetlistError, OSError, ValueError, KeyError, IndexError) as error:
         sys.exit(f"trace_chains: {error}")
 
-    # Every scan flop of this level must sit on exactly one chain
-    own_flops = sum(1 for cell, _ in module.instances.values() if SCAN_FLOP.match(cell))
+    # Every scan flop of this level must sit on exactly one chain. Spare flops
+    # (spare_*) have their clock and scan pins tied and stay off the chains.
+    spare_flops = sum(1 for name, (cell, _) in module.instances.items()
+                      if SCAN_FLOP.match(cell) and name.startswith("spare_"))
+    own_flops = sum(1 for name, (cell, _) in module.instances.items()
+                    if SCAN_FLOP.match(cell) and not name.startswith("spare_"))
     on_chains = sum(chain["own_flops"] for chain in traced)
+    if spare_flops:
+        print(f"{options.module}: {spare_flops} spare flops off the chains")
     for chain, result in enumerate(traced):
         print(f"{options.module} chain {chain}: {result['flops']} flops, {result['latches']} latches, "
               f"{result['inversions']} inversions, report {report[chain][0]} flops")
