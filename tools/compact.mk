@@ -139,3 +139,26 @@ ir-margin-compact:
 
 OWN_CHECKS_COMPACT = check-floorplan-compact scan-sim-tile-compact scan-sim-top-compact reset-sim-rtl-compact \
 	reset-sim-top-compact flat-timing-compact metrics-compact power-ratios-compact ir-margin-compact
+
+# Estimated congestion of the placed compact tile, read by column before
+# routing, since the lane pins crowd the east and west edges
+.PHONY: congestion-tile-compact
+
+$(TILE_COMPACT_BUILD)/3_place_congestion.png: $(TILE_COMPACT_BUILD)/3_place.odb flow/common/congestion.tcl tests/congestion/bands.py
+	$(call run,QT_QPA_PLATFORM=offscreen DEF=$(TILE_COMPACT_BUILD)/3_place.def IMAGE=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
+		openroad -no_splash -exit flow/common/congestion.tcl,$(TILE_COMPACT_BUILD)/logs/3_place_congestion.log,$@)
+	python3 tests/congestion/bands.py $@.csv > $(TILE_COMPACT_BUILD)/reports/place_congestion_columns.rpt
+	@cat $(TILE_COMPACT_BUILD)/reports/place_congestion_columns.rpt
+
+congestion-tile-compact: $(TILE_COMPACT_BUILD)/3_place_congestion.png
+
+# Pictures for the documents, scaled down from the layouts' own pictures
+.PHONY: doc-pictures-compact
+
+doc-pictures-compact: $(TILE_COMPACT_BUILD)/3_place_congestion.png
+	$(MAKE) --no-print-directory $(COMPACT_TILE_VARS) image-tile
+	convert $(TOP_COMPACT_BUILD)/final.png -resize 900x -colors 64 doc/images/swd_top_compact_routed.png
+	convert $(TOP_COMPACT_BUILD)/3_place.png -resize 900x -colors 64 doc/images/swd_top_compact_placed.png
+	convert $(TILE_COMPACT_BUILD)/final.png -resize 240x -colors 64 doc/images/swd_tile_compact_routed.png
+	convert $(TILE_COMPACT_BUILD)/3_place.png -resize 240x -colors 64 doc/images/swd_tile_compact_placed.png
+	convert $(TILE_COMPACT_BUILD)/3_place_congestion.png -resize 240x -colors 64 doc/images/swd_tile_compact_congestion.png
