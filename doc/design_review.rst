@@ -339,3 +339,128 @@ found by the grade's first sign-off run.
      - fabric_reset run at 1.0 and 1.176 ns on RTL and both netlists, with
        and without the ECO's bench patch; planted faults status_ready_stuck
        and status_ready_late (run record "Release 1.2 sign-off")
+
+Release 1.3: the compact derivative
+===================================
+
+The derivative's plan (specification, section Compact derivative) was worked
+through in one more independent pass, given only the requirements and that
+section, with the kit's LEF and Liberty files to check pitches and cell sizes.
+The pass recomputed the outline, bands, pins, budgets, IR and the spare-cell
+rule. Rows C1 to C13 are its findings. It also confirmed the tile and unit
+outlines, the band sum, the lane bands against the M6 straps (0.67 um of
+clearance to spare), eight M5 pairs, every port share adding to 1,141 ps,
+the west pins ending below the sequencer channel, and the spare groups'
+legality for scan, equivalence, four-state simulation and LVS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 30 21
+
+   * -
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The requirements start tiles at 56% utilization. The netlist of
+       3,898.3 um2 fills 64.0% of the 6,093.9 um2 core, and no 6,500 um2
+       tile with 1.08 um margins can start below 63.3%. Holding 56% needs a
+       core of 6,961 um2 and a unit of about 144,400 um2, so both area goals
+       would fail.
+     - serious
+     - The specification states the departure and its reason, with the
+       placed (73.5%) and routed (75.7%) figures. The derivative's die-area
+       goals stand.
+     - floorplan check (utilization), tile sign-off (size, goals)
+   * - C2
+     - The lane shares read as 575 ps on each side, and 2 x 575 = 1,150 ps
+       is more than the 1,141 ps of the cycle.
+     - minor
+     - Wording only. Each tile keeps 565 ps inside and sees 575 ps outside,
+       which is the channel's 10 ps and the neighbour's 565 ps.
+     - flat timing (lanes, setup at SS)
+   * - C3
+     - The bump count depends on where the 50 um array sits on the unit. A
+       9 x 5 array leaves one rail 22 bumps and the top about 16.4 mV at
+       1.25 x, over its own 14.0 mV share. Even 9 x 6 gives about 13.4 mV,
+       96% of that share, which the plan compared only with the 21.0 mV sum.
+     - serious
+     - The floorplan places the 9 x 6 array and writes the feed points, the
+       integration notes give the array's origin on the unit, and each level
+       is judged against its own share.
+     - top sign-off (ir), IR margin (own check)
+   * - C4
+     - 0.131 um is not the widest south pin step: without an end keep-out
+       0.145 um fits all 249 pins. After snapping, some pins on one layer
+       stand exactly five M5 tracks apart, not more.
+     - minor
+     - Wording corrected: the floorplan shrinks the step by 2% from
+       0.288 um until both sides fit, which stops at 0.131 um. Five tracks
+       meet the M5 spacing.
+     - floorplan check (pins), tile sign-off (drc, pins)
+   * - C5
+     - The requirements plan window depth 4. At depth 4 the 64 lane bands
+       of 2.21 um are below the 2.30 um that pins and straps need.
+     - minor
+     - Stated: the derivative is fixed at depth 3, and depth 4 would need a
+       tile about 147 um high. The floorplan stops on a band that is too
+       narrow.
+     - floorplan (lane band check)
+   * - C6
+     - The width limit is about 46.3 um, not 46.6 um, and the chosen 45.9 um
+       is not the widest tile: 856 sites by 520 rows (46.224 x 140.40 um,
+       6,490 um2) meets both goals on the same pitch.
+     - minor
+     - Figure corrected and the choice described as near the widest. The
+       layouts stay at 45.9 um, which already routes clean.
+     - tile and top sign-off (goals)
+   * - C7
+     - 364 spare cells are 1.7% of the mission's 21,000 cells a tile, not
+       1%.
+     - minor
+     - The share is now given against the measured cells (1.0% of 36,372 a
+       tile, 1.0% of the top's 16,335), with the spare area.
+     - floorplan check (spare cells), metrics
+   * - C8
+     - The spare flops' tied clock pins show up as unclocked registers, 52
+       a tile and 440 flat.
+     - minor
+     - Stated in the specification with the reason. Their D, SE and SI are
+       constant, so no endpoint is unconstrained.
+     - tile and top sign-off (clocks, constrained)
+   * - C9
+     - The tile's IR estimate of 3.3 mV ignores the 12% higher power density
+       of the smaller tile, which gives about 3.7 mV.
+     - minor
+     - Figure corrected. It stays inside the tile's 7.0 mV at 1.25 x.
+     - tile sign-off (ir), IR margin
+   * - C10
+     - The 47,674 um2 quoted for the top's cells is the row area of the
+       whole top. The south band alone is about 18,100 um2.
+     - minor
+     - Both areas given. The top's cells fill about 12% of the south band.
+     - top placement (floorplan report)
+   * - C11
+     - The west fence is 41.1 um high against 152 whole rows (41.04 um), and
+       the SRAM row would sit off the 0.576 um macro grid.
+     - minor
+     - None needed. The macro grid is 0.576 um across and 0.192 um up, and
+       41.088 um is on it. A fence over a partial row only blocks it.
+     - top sign-off (placement, macros)
+   * - C12
+     - SRAM 0's 267 signal pins face west, into the corner where the upper
+       west pins (y = 41 to 47 um) also run.
+     - minor
+     - None needed. SRAM 0 stands R0 at x = 39.5 um, its pins facing its
+       slice's logic as in release 1.0, and the corner west of it carries
+       only the routes of the top 17 west pins. The first global route had
+       no overflow there.
+     - top routing (overflow, DRC)
+   * - C13
+     - The requirements say every cell serves the function, and the plan
+       adds 3,080 spare cells across the unit.
+     - minor
+     - The specification states the exception and its reason (a fix in
+       metal alone needs gates in place).
+     - specification, Spare cells

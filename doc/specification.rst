@@ -1665,3 +1665,233 @@ Full load, quarter load and idle are the bench's runs at a core period of
 1,000 MHz. Static drop scales with current, so the IR shares of the 850 MHz
 grade hold at the grade's own full load: 0.8% for the tile and 1.6% for the
 top at 1 x, and 3% of 0.7 V over both levels at 1.25 x.
+
+Compact derivative
+==================
+
+Release 1.3 is release 1.1's function at 850 MHz, with every target of this
+specification, in a denser tile and a smaller unit. Release 1.0's unit is
+509.112 x 318.060 um (161,928 um2), and its cells and macros fill about 27% of
+it, because the tile was sized at 56% utilization and eight tiles in one row
+set the width. The chip carries 16 units, so every square millimetre saved in
+the unit counts 16 times. The RTL and testbench are release 1.1's, with its
+patches applied to copies. Level, clock, mode, port and instance names stay,
+and so do the pins' edges and order (a group may move as a whole), the 50 um
+bump pitch over the whole unit, the channels of at most 12 um and the IR
+shares. The die-area goals are 6,500 um2 for the tile and 135,000 um2 for the
+unit.
+
+Outline
+-------
+
+For a tile W wide and H high, the unit is 8W + 7c + 2m wide, with channels c
+and margins m, and at 1.6 : 1 its height is H + B, where B holds the north
+margin, the sequencer channel (12 um), the SRAM band (84 um, the macro's
+height) and the south band. With m = 10 um and c about 10.5 um:
+
+    unit height = (8W + 93.5) / 1.6 = H + B
+
+The unit goal caps the height at sqrt(135,000 / 1.6) = 290.5 um, so with
+these margins and channels the tile may be at most about 46.3 um wide. The
+tile goal caps W x H at 6,500 um2. For example, with B = 140 um a 6,500 um2
+tile is about 45.2 x 143.9 um and the unit about 454 x 284 um (129,000 um2),
+with a south band of only 34 um. A wider tile gives the south band more height
+and the tile's south pins more room, so we take a tile near the widest that
+meets both goals with whole sites and rows (46.224 um would still fit, for
+0.3 um more of south edge):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Value
+   * - tile die
+     - 45.900 x 141.480 um, 6,494 um2
+   * - tile core
+     - 43.740 x 139.320 um, 516 rows of 810 sites, margins as in release 1.0
+   * - tile pitch
+     - 56.448 um (98 steps of the 0.576 um macro grid), channels of 10.548 um
+   * - unit die
+     - 461.808 x 288.630 um (1.6000 : 1), 133,291 um2
+   * - margins
+     - 10.368 um west, 10.404 um east, 10.062 um north
+   * - bands, north to south
+     - 10.06 + 141.48 + 12 + 84 + 41.09 um
+
+A 6,500 um2 tile cannot start at release 1.0's 56%. With 1.08 um margins
+the core of any such tile is under 6,160 um2, and the netlist needs 63.3% of
+that at best. Holding 56% would need a core of 6,961 um2 and a unit of about
+144,000 um2, so both goals would fail. The derivative therefore starts its
+tile at 64%, and the room for the clock tree and repair shrinks from 44% of
+the core to 36%. Window depth stays at 3. At depth 4 the tile would need 64
+lane bands of at least 2.30 um, so 147 um of height.
+
+The tile's synthesised cell area with the derivative's port budgets is
+3,898.3 um2, so the tile core is filled as follows (run record "Compact
+layout 1"):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Stage
+     - Release 1.1
+     - Compact
+   * - synthesis
+     - 56.0%
+     - 64.0%
+   * - placement, after scan swap, port buffers, spares and repair
+     - 62.2%
+     - 73.5%
+   * - routing, with the clock tree, hold buffers and taps
+     - 65.0%
+     - 75.7%
+
+Tile pins and straps
+--------------------
+
+The lane plan is that of release 1.0 on a shorter edge. Lane l owns a band of
+141.48 / 48 = 2.948 um (3.122 um before), its 12 eastward pins span 1.06 um of
+M4 and its 11 westward pins 1.28 um of M6 at the band's centre, and an M6
+strap 0.288 um wide runs on every inner band edge. A strap must keep 0.3 um
+from the nearest pin, so a band needs 2 x (0.704 + 0.144 + 0.3) = 2.30 um, and
+2.948 um leaves 0.65 um to spare. The floorplan stops on a band that is too
+narrow. The 47 M6 straps are 6% closer together than before, which adds a
+little M6 for the grid.
+
+The 249 south pins now share 43.74 um of core width with the eight M5 strap
+pairs, each of which keeps a pin-free strip of 1.03 um. The floorplan starts
+at 0.288 um and shrinks the step by 2% until the centre group and both sides,
+laid out from the centre outwards, fit between the core's corners, which now
+stops at 0.131 um (0.142 um before). A tighter packing could reach about
+0.145 um. Neighbouring pins alternate between M5 and M3, so pins on one layer
+stand about 0.262 um apart, five M5 tracks or more after each pin is snapped
+to its track.
+
+South band
+----------
+
+The south band is 41.09 um high, against 62.2 um before. It holds the beat
+register and write steering at the centre, each tile's 16 packer output
+registers in a 10 x 8 um fence above their pf_data pins, MBIST, and the
+fabric half of swd_regs with swd_tap in a fence of 26.3 x 41.1 um at the west
+end. The top's own cells are 1,145 um2 at synthesis and about 2,250 um2
+after routing, against 18,100 um2 of south band and 47,674 um2 of rows in
+all, so area is no concern there.
+
+The 114 west pins keep their 0.384 um pitch from y = 4 um and reach
+y = 47.4 um, above the south band. They run on beside SRAM 0, where the SRAM
+band west of the macro holds no pins and no fence, and the floorplan stops if
+they would reach the sequencer channel.
+
+Power grid and IR
+-----------------
+
+The tile keeps its grid: M1 and M2 rails, M5 pairs every 5.376 um and an M6
+strap on every band edge. The top keeps M7 straps at 10.8 um and M8 and M9
+straps 1.6 um wide at 12.5 um. The 50 um bump array over the smaller unit has
+9 x 6 bumps (27 VDD, 27 VSS) instead of 10 x 7, while the load stays the same,
+so each bump carries about 30% more current and the top's drop rises by about
+as much. The tile draws the same current from 12% less area. Release 1.0 read
+10.3 mV at the top and 3.3 mV in the tile at 1.25 x full load, so about
+13.4 mV and 3.7 mV are expected here, against 21.0 mV for the sum and against
+each level's own share at 1.25 x (14.0 mV for the top, 7.0 mV for the tile).
+The top is then within 5% of its share, so the bump array must sit on the
+unit as the floorplan places it (integration notes, Release 1.3). The shares
+stay 0.8% (5.6 mV) for the tile and 1.6% (11.2 mV) for the top at 1 x.
+
+Tile port budgets
+-----------------
+
+Release 1.1's routed unit used more than the tile's 400 ps share outside on
+the sequencer inputs (flat timing budget report, Timing budgets). The compact
+unit is about 9% narrower and 9% lower, so no wire grows. Each share is release
+1.1's largest use in its group plus at least 80 ps, and the tile closes with
+the rest of the 1,141 ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 15 15
+
+   * - Group
+     - Release 1.1 share (ps)
+     - Release 1.1 use (ps)
+     - Compact share (ps)
+     - Tile keeps (ps)
+   * - rst_n, seq_cmd, cfg\_
+     - 400
+     - 680
+     - 760
+     - 381
+   * - seq_en
+     - 400
+     - 527
+     - 610
+     - about 250 to the early root gate
+   * - round_load
+     - 400
+     - 365
+     - 450
+     - 691
+   * - round_data
+     - 450
+     - 251
+     - 450
+     - 691
+   * - seq_settled, seq_peeled, seq_fault
+     - 800
+     - 782
+     - 870
+     - 271
+   * - corr_data
+     - 800
+     - 475
+     - 560
+     - 581
+
+The lanes keep their even split. Each tile keeps 565 ps inside and sees
+575 ps outside, which is the 10 ps of the channel and the neighbour's 565 ps. The flat timing check
+reports each group at each tile against these shares, and a group over its
+share is a miss of the derivative.
+
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a later fix can be made in the metal
+layers alone. A group is a NAND2x1, a NOR2x1, an AOI22x1, an INVx2, a BUFx2
+and an SDFHx1 scan flop, abutted in one row beside a TIELOx1 that ties every
+input of the group, the flop's clock, scan enable and scan input included.
+Every output is left open. Groups stand on a regular grid, at the centre of
+each cell of a 4 x 13 grid over the tile's core and of an 8 x 3 grid over the
+unit below the tile row. A group that would land on a fixed cell, a macro's
+halo or a fence moves east along its row to the first free span. The cells
+are placed before the timing-driven placement and stay fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Level
+     - Groups
+     - Cells
+     - Share of the level's cells
+   * - tile
+     - 52
+     - 364 (45 um2)
+     - 1.0% of 36,372 routed cells
+   * - unit, top's own cells
+     - 24
+     - 168 (21 um2)
+     - 1.0% of 16,335 routed cells
+
+Spare cells are named spare_G_K (group G, cell K, with the tie cell as
+K = 0) and their tie nets spare_G_tie, so a query on that name finds them.
+The spare flops are kept out of the scan chains, because a flop with its
+clock tied takes no shift, so the chains and the scan check count only the
+design's own flops. Their outputs drive nothing, so they add no state that
+equivalence or the testbench can see. A timer lists their clock pins as
+unclocked, which is expected for these 52 and 24 flops and for no other. The
+spare cells serve no function of this release, and they are the one exception
+to the rule that every cell does, because a fix in metal alone needs gates
+already in place.
