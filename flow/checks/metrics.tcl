@@ -61,6 +61,8 @@ set dbu [$block getDbUnitsPerMicron]
 set counts [dict create L 0 R 0 SL 0]
 set cell_area 0.0
 set macro_area 0.0
+set spares 0
+set spare_area 0.0
 set core [$block getCoreArea]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -82,6 +84,10 @@ foreach inst [$block getInsts] {
     }
     dict incr counts $flavour
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+    if {[string match spare_* [$inst getName]]} {
+        incr spares
+        set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight]}]
+    }
 }
 set cells [tcl::mathop::+ {*}[dict values $counts]]
 if {$cells == 0} {
@@ -239,6 +245,7 @@ puts $channel [format "\nlogic cells %d (fill, taps and decaps left out)" $cells
 foreach flavour $flavours {
     puts $channel [format "  %-3s %7d %6.1f %%" $flavour [dict get $counts $flavour] [share $counts $flavour]]
 }
+puts $channel [format "spare cells %d, %.1f um2 (spare_*)" $spares [expr {$spare_area * $to_um2}]]
 puts $channel [format "core %.3f x %.3f um (the rows' extent), %.1f um2, macros in it %.1f um2" \
     [expr {double([$core dx]) / $dbu}] [expr {double([$core dy]) / $dbu}] [expr {$core_area * $to_um2}] \
     [expr {$macro_area * $to_um2}]]
