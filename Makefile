@@ -46,10 +46,12 @@ FORCE:
 
 # $(call stamp,FILE,INPUTS,SETTINGS) rewrites FILE only when the inputs' contents or
 # the settings change, so that a stage reruns on new content and not on new dates.
+# Each call writes its own scratch file, since parallel steps stamp the same
+# patched sources.
 define stamp
 	@mkdir -p $(dir $(1))
-	@{ echo '$(3)'; md5sum $(2); } > $(1).new
-	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+	@new=$(1).new.$$$$; { echo '$(3)'; md5sum $(2); } > $$new; \
+	if cmp -s $$new $(1); then rm $$new; else mv $$new $(1); fi
 endef
 
 # $(call run,COMMAND,LOG,OUTPUT) runs a step with its log, and on failure shows the
