@@ -122,6 +122,56 @@ margin is the one that shrinks most (from +145.5 to +83.0 ps), because the
 cycle is 176 ps shorter while the neighbours keep their 470 ps. The AHB hold
 margin falls from +17.4 to +12.8 ps.
 
+Release 1.3, the compact derivative
+===================================
+
+Release 1.3 is release 1.1's function at 850 MHz in a smaller block, 461.808
+x 288.630 um (133,291 um2) instead of 509.112 x 318.060 um, which saves about
+0.46 mm2 over 16 units. The function, the register map, every port and the
+clocks are release 1.1's. Figures below come from run records "Compact
+layout 1" and "Release 1.3 sign-off". For the chip's top level:
+
+* Outline. The unit is still 1.6 : 1 with its long edge south, and the tiles
+  are 45.900 x 141.480 um at a 56.448 um pitch from x = 10.368 um, at
+  y = 137.088 um. Each tile's views are new.
+* South edge. The pins keep their order, layer (M5) and 0.192 um pitch. The
+  centre group moves with the centre of the edge, so cl_valid is at
+  x = 205.452 um (release 1.1: 229.116 um), core_rst_n and core_clk at
+  230.796 and 230.988 um, and pf_ready at 256.332 um. The 16 pf_data pins of
+  tile j are centred under the tile, from pf_data[16j] at
+  x = 31.884 + 56.448 j um. The cluster-growth and Pauli-frame blocks must
+  move their pins by the same amounts, or route to them.
+* West edge. Unchanged: 114 pins on M4 at a 0.384 um pitch from scan_en at
+  y = 3.996 um to ahb_hrdata[31] at y = 47.388 um. They now reach above the
+  41.088 um south band, beside SRAM 0.
+* Bumps. A 9 x 6 array of 16 um pads at a 50 um pitch, centred on the unit:
+  x = 30.904 + 50 c (c = 0 to 8), y = 19.315 + 50 r (r = 0 to 5), VDD where
+  c + r is even, 27 of each net, VDD at the south-west corner. The M9 VDD
+  straps are at x = 8.229 + 12.5 k um and the VSS straps at
+  x = 1.979 + 12.5 k um, 37 of each, over the full height. The drop was
+  analysed for exactly these sites. Units spaced by an even number of bump
+  pitches in both directions see the same pattern.
+* Power. By the power check at TT (run record "Compact layout 1"), full load
+  is 46.10 mW (45.72 mW of standard cells and 0.38 mW of SRAM at 1.5 mW an
+  access), quarter load 13.08 mW (28.4% of full) and idle 1.12 mW of
+  standard cells (2.45% of full), no SRAM enabled in idle. The SRAM figures
+  rest on the typical-only model, so these are estimates.
+* IR drop. At 1.25 x full load the unit's own drop is 9.98 mV on VDD and
+  8.27 mV on VSS, and the worst tile's 2.33 and 2.31 mV, so 12.31 and
+  10.58 mV added, against 21.0 mV (release 1.1: 13.62 and 13.32 mV). The
+  chip's bumps, package and grid come on top.
+* Spare cells. 52 groups in each tile and 24 in the top, each a NAND2x1,
+  NOR2x1, AOI22x1, INVx2, BUFx2 and SDFHx1 beside a TIELOx1 that ties all
+  their inputs, outputs open, off the scan chains. They are named
+  spare_G_K (K = 0 for the tie cell) with tie nets spare_G_tie, so
+  ``get_cells spare_*`` or a search of the netlist for ``spare_`` finds them, and
+  the tile's own report lists each with its place (spare_cells.rpt of the
+  placement). A metal-only fix cuts a group's inputs from its tie net and
+  wires them in.
+* Constraints. The shipped SDC of every release is now one plain SDC file a
+  mode, with no Tcl. The derivative's tile views were characterised with its
+  own port shares (specification, Compact derivative, Tile port budgets).
+
 Placement
 =========
 

@@ -1801,6 +1801,12 @@ The top is then within 5% of its share, so the bump array must sit on the
 unit as the floorplan places it (integration notes, Release 1.3). The shares
 stay 0.8% (5.6 mV) for the tile and 1.6% (11.2 mV) for the top at 1 x.
 
+The layout came out better than this estimate (run record "Compact layout
+1"). At 1.25 x full load the own check read 9.98 mV at the top and 2.33 mV in
+the worst tile on VDD, 12.31 mV added (VSS 10.58 mV), and the sign-off runs
+read 1.05% at the top and 0.20% in the tile at 1 x. These rest on the
+typical-only SRAM model and are estimates.
+
 Tile port budgets
 -----------------
 
@@ -1851,7 +1857,53 @@ the rest of the 1,141 ps:
      - 581
 
 The lanes keep their even split. Each tile keeps 565 ps inside and sees
-575 ps outside, which is the 10 ps of the channel and the neighbour's 565 ps. The flat timing check
+575 ps outside, which is the 10 ps of the channel and the neighbour's 565 ps.
+
+Measured flat on the routed compact unit at SS (run record "Compact layout
+1", flat timing budget report), every group at every tile stays inside its
+share. The largest use in each group:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Group
+     - Share (ps)
+     - Largest use (ps)
+     - At
+   * - cfg\_
+     - 760
+     - 583.8
+     - tile 7
+   * - seq_cmd
+     - 760
+     - 466.2
+     - tile 7
+   * - rst_n
+     - 760
+     - 453.6
+     - tile 7
+   * - seq_en
+     - 610
+     - 391.8
+     - tile 7
+   * - seq_fault
+     - 870
+     - 752.8
+     - tile 7
+   * - seq_settled
+     - 870
+     - 703.7
+     - tile 6
+   * - corr_data
+     - 560
+     - 386.7
+     - tile 4
+
+The shorter row cut the sequencer inputs' use by about 200 ps against
+release 1.1 (rst_n 680 to 454 ps at tile 7), more than the 9% shorter
+row alone explains. The paths were not compared one by one, so the rest of
+the cause is not known. The flat timing check
 reports each group at each tile against these shares, and a group over its
 share is a miss of the derivative.
 
