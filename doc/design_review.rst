@@ -464,3 +464,8 @@ legality for scan, equivalence, four-state simulation and LVS.
      - The specification states the exception and its reason (a fix in
        metal alone needs gates in place).
      - specification, Spare cells
+
+Every run named in the last column passed on the layouts of run record
+"Compact layout 1", in the workspace and in the clean-checkout run of run
+record "Release 1.3 sign-off". The lane band check (C5) and the floorplan
+report (C10) ran only as part of the layout, with no depth-4 or failing case.

@@ -318,3 +318,53 @@ tree. Commits are those of the RTL and scripts that the run used.
      - 0
      - as the clean checkout
      - add02f6
+   * - Compact layout 1, first tile synthesis
+     - tile
+     - placement; synthesis had read no clock and built for area
+     - -177.3 (ideal clocks)
+     - -184,160
+     - not timed
+     - 0 after global route
+     - n/a
+     - 3,670.9 (synthesis)
+     - f979ae9
+   * - Compact layout 1 (release 1.3)
+     - tile
+     - routed and signed off: SIGNOFF PASS 29 (third whole run, after the spare tie cell names and the frozen check's pin order), release bars PASS 30
+     - +54.7 (sign-off)
+     - 0
+     - +11.1 (sign-off, FF)
+     - 0 after global route
+     - 0
+     - 4,574.7 (75.1% of the core)
+     - 2a8ef4a
+   * - Compact layout 1 (release 1.3)
+     - unit
+     - routed; whole sign-off run 28 passed, power, ir and levels stopped because the tile's report was removed by the tile's rerun beside it
+     - +185.5 (sign-off), +54.6 (flat)
+     - 0
+     - +8.3 (sign-off, FF), +10.8 (flat, FF)
+     - 55,411 tracks at the first global route, 0 after it
+     - 0
+     - 2,297.8 (top own cells)
+     - 2a8ef4a
+   * - Release 1.3 sign-off, clean checkout
+     - unit
+     - make signoff: 32 of 32 steps; every level of releases 1.1, 1.2 and 1.3 SIGNOFF PASS; all own checks pass; every DEF checksum reproduced
+     - +54.7 (tile), +185.5 (top), +54.6 (flat)
+     - 0
+     - +11.1 (tile), +8.3 (top), +10.8 (flat, FF)
+     - layouts of Compact layout 1
+     - 0
+     - 4,574.7 (tile), 2,297.8 (top own cells)
+     - 4c1bf87
+   * - Release 1.3, top run 3 and release runs
+     - unit
+     - workspace: swd_top_compact SIGNOFF PASS 31 (whole run, recorded); release bars swd_tile_compact SIGNOFF PASS 30 and swd_top_compact SIGNOFF PASS 32, lock and record compared
+     - as the clean checkout
+     - 0
+     - as the clean checkout
+     - layouts of Compact layout 1
+     - 0
+     - as the clean checkout
+     - 4c1bf87
