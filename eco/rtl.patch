@@ -1,17 +1,19 @@
 diff --git a/rtl/swd_regs.sv b/rtl/swd_regs.sv
 --- a/rtl/swd_regs.sv
 +++ b/rtl/swd_regs.sv
-@@ -3,7 +3,8 @@
+@@ -3,7 +3,10 @@
  // counter and holds HREADYOUT low until it arrives. The configuration lives
  // here and is sent to the core as a whole set whenever it changes or either
  // side has been reset, and a set core reset flag turns core-side accesses into
 -// ERROR responses.
 +// ERROR responses. A clear of the running maxima is a request of its own, and a
-+// counter read waits for every clear written before it.
++// counter read waits for every clear written before it. A fabric reset lets a
++// handshake already passed to the core finish, and answers every transfer taken
++// during it with ERROR.
  module swd_regs (
      input  logic        fabric_clk,
      input  logic        fabric_rst_n,
-@@ -59,6 +60,8 @@ module swd_regs (
+@@ -59,6 +62,8 @@
      logic             snapshot_ack;
      logic [6:0][31:0] snapshot;
      logic             flush_req;
@@ -20,7 +22,7 @@ diff --git a/rtl/swd_regs.sv b/rtl/swd_regs.sv
  
      swd_regs_core u_core (
          .clk                (core_clk),
-@@ -75,6 +78,8 @@ module swd_regs (
+@@ -75,6 +80,8 @@
          .snapshot           (snapshot),
          .flush_req          (flush_req),
          .flush_request      (flush_request),
@@ -29,7 +31,7 @@ diff --git a/rtl/swd_regs.sv b/rtl/swd_regs.sv
          .count_round_in     (count_round_in),
          .count_round_out    (count_round_out),
          .count_stall        (count_stall),
-@@ -92,6 +97,7 @@ module swd_regs (
+@@ -92,6 +99,7 @@
      logic config_ack_sync;
      logic snapshot_ack_sync;
      logic flush_done_sync;
@@ -37,7 +39,7 @@ diff --git a/rtl/swd_regs.sv b/rtl/swd_regs.sv
      logic mbist_active_sync;
  
      sync_2ff u_sync_core_reset (
-@@ -126,6 +132,12 @@ module swd_regs (
+@@ -126,6 +134,12 @@
          .sync_out (flush_done_sync)
      );
  
@@ -50,7 +52,39 @@ diff --git a/rtl/swd_regs.sv b/rtl/swd_regs.sv
      sync_2ff u_sync_mbist_active (
          .clk      (fabric_clk),
          .async_in (mbist_active),
-@@ -245,6 +257,35 @@ module swd_regs (
+@@ -147,7 +161,7 @@
+     assign read_only = (index == INDEX_ID) | (index == INDEX_STATUS) | (index >= INDEX_FIRST_COUNTER);
+     assign counter_read = !ahb_hwrite & (index >= INDEX_FIRST_COUNTER);
+     assign core_side = counter_read | (ahb_hwrite & (index == INDEX_CONTROL));
+-    assign access_error = !mapped | (ahb_hsize != SIZE_WORD) | (ahb_hwrite & read_only) | (core_side & core_in_reset);
++    assign access_error = !mapped | (ahb_hsize != SIZE_WORD) | (ahb_hwrite & read_only) | (core_side & core_in_reset) | !fabric_rst_n;
+ 
+     // Data phase of a write
+     logic config_write;
+@@ -200,10 +214,13 @@
+     assign config_req_next = config_start | (config_req & !config_ack_sync);
+     assign config_pending = config_dirty_next | config_req_next | !core_ready;
+ 
++    // A request that the core may already have seen is not withdrawn by a
++    // fabric reset: it is held until acknowledged, so that the next transfer
++    // cannot take this one's acknowledge. Only both resets together clear it.
+     always_ff @(posedge fabric_clk) begin
+         if (!fabric_rst_n) begin
+             config_dirty <= 1'b1;
+-            config_req <= 1'b0;
++            config_req <= config_req & !config_ack_sync & !core_in_reset;
+         end else begin
+             config_dirty <= config_dirty_next;
+             config_req <= config_req_next;
+@@ -238,19 +255,49 @@
+     always_ff @(posedge fabric_clk) begin
+         if (!fabric_rst_n) begin
+             flush_pending <= 1'b0;
+-            flush_req <= 1'b0;
++            flush_req <= flush_req & !flush_done_sync & !core_in_reset;
+         end else begin
+             flush_pending <= flush_pending_next;
+             flush_req <= flush_req_next;
          end
      end
  
@@ -76,7 +110,7 @@ diff --git a/rtl/swd_regs.sv b/rtl/swd_regs.sv
 +    always_ff @(posedge fabric_clk) begin
 +        if (!fabric_rst_n) begin
 +            clear_pending <= 1'b0;
-+            clear_req <= 1'b0;
++            clear_req <= clear_req & !clear_ack_sync & !core_in_reset;
 +        end else begin
 +            clear_pending <= clear_pending_next;
 +            clear_req <= clear_req_next;
@@ -86,16 +120,57 @@ diff --git a/rtl/swd_regs.sv b/rtl/swd_regs.sv
      // Counter read and snapshot request
      logic       read_wait;
      logic [2:0] read_counter;
-@@ -267,7 +308,7 @@ module swd_regs (
+     logic       snapshot_ready;
++    logic       snapshot_stale;
+ 
+-    assign snapshot_ready = snapshot_req & snapshot_ack_sync;
++    assign snapshot_ready = snapshot_req & snapshot_ack_sync & !snapshot_stale;
+ 
+     always_ff @(posedge fabric_clk) begin
+         if (accept & counter_read) begin
+@@ -260,23 +307,34 @@
+ 
+     // The request is dropped when the core reset flag rises. The core side
+     // holds its acknowledge low in reset, so the handshake simply returns to
+-    // idle and the next read starts a fresh one.
++    // idle and the next read starts a fresh one. A fabric reset lets a request
++    // in flight finish but marks it stale, since its read has ended with ERROR.
+     always_ff @(posedge fabric_clk) begin
+-        if (!fabric_rst_n || core_in_reset) begin
++        if (core_in_reset) begin
+             snapshot_req <= 1'b0;
          end else if (snapshot_req) begin
              snapshot_req <= !snapshot_ack_sync;
          end else begin
 -            snapshot_req <= (read_wait | (accept & !access_error & counter_read)) & !snapshot_ack_sync;
-+            snapshot_req <= (read_wait | (accept & !access_error & counter_read)) & !snapshot_ack_sync & !clear_in_flight;
++            snapshot_req <= fabric_rst_n & (read_wait | (accept & !access_error & counter_read)) & !snapshot_ack_sync & !clear_in_flight;
++        end
++    end
++
++    always_ff @(posedge fabric_clk) begin
++        if (core_in_reset) begin
++            snapshot_stale <= 1'b0;
++        end else begin
++            snapshot_stale <= (snapshot_stale | !fabric_rst_n) & snapshot_req & !snapshot_ack_sync;
          end
      end
  
-@@ -306,7 +347,7 @@ module swd_regs (
+-    // Response. HREADYOUT is held low through reset, so a transfer offered
+-    // before the synchronised reset ends waits instead of being lost.
++    // Response. In reset HREADYOUT is 1 and every transfer taken gets ERROR,
++    // as does a counter read left waiting, so none ends OKAY without its
++    // effect. The terms are arranged so that both outputs are known by the
++    // third edge of a reset even from an unknown state.
+     always_ff @(posedge fabric_clk) begin
+         if (!fabric_rst_n) begin
+-            ahb_hreadyout <= 1'b0;
+-            ahb_hresp <= 1'b0;
++            ahb_hreadyout <= (ahb_hresp & !ahb_hreadyout) | (!read_wait & !accept);
++            ahb_hresp <= (ahb_hresp & !ahb_hreadyout) | read_wait | accept;
+             read_wait <= 1'b0;
+         end else if (ahb_hresp && !ahb_hreadyout) begin
+             ahb_hreadyout <= 1'b1;
+@@ -306,7 +364,7 @@
          case (index)
              INDEX_ID: fabric_data = ID_VALUE;
              INDEX_CONFIG: fabric_data = {30'd0, config_next};
@@ -117,7 +192,7 @@ diff --git a/rtl/swd_regs_core.sv b/rtl/swd_regs_core.sv
  module swd_regs_core (
      input  logic             clk,
      input  logic             rst_n,
-@@ -23,6 +24,9 @@ module swd_regs_core (
+@@ -23,6 +24,9 @@
      input  logic             flush_req,
      output logic             flush_request,
  
@@ -127,7 +202,7 @@ diff --git a/rtl/swd_regs_core.sv b/rtl/swd_regs_core.sv
      input  logic             count_round_in,
      input  logic             count_round_out,
      input  logic             count_stall,
-@@ -36,6 +40,7 @@ module swd_regs_core (
+@@ -36,6 +40,7 @@
      // Requests from the fabric domain
      logic config_req_sync;
      logic snapshot_req_sync;
@@ -135,7 +210,7 @@ diff --git a/rtl/swd_regs_core.sv b/rtl/swd_regs_core.sv
  
      sync_2ff u_sync_config_req (
          .clk      (clk),
-@@ -55,6 +60,12 @@ module swd_regs_core (
+@@ -55,6 +60,12 @@
          .sync_out (flush_request)
      );
  
@@ -148,7 +223,7 @@ diff --git a/rtl/swd_regs_core.sv b/rtl/swd_regs_core.sv
      // Configuration capture
      logic config_capture;
      logic config_clk;
-@@ -175,7 +186,22 @@ module swd_regs_core (
+@@ -175,7 +186,22 @@
          assign count_value[i] = segment;
      end
  
@@ -171,7 +246,7 @@ diff --git a/rtl/swd_regs_core.sv b/rtl/swd_regs_core.sv
      logic [15:0] longest_step;
      logic [8:0]  fullest_buffer;
      logic        longest_clk;
-@@ -183,7 +209,7 @@ module swd_regs_core (
+@@ -183,7 +209,7 @@
  
      clock_gate u_longest_gate (
          .clk         (clk),
@@ -180,7 +255,7 @@ diff --git a/rtl/swd_regs_core.sv b/rtl/swd_regs_core.sv
          .test_enable (scan_en),
          .gated_clk   (longest_clk)
      );
-@@ -191,14 +217,16 @@ module swd_regs_core (
+@@ -191,14 +217,16 @@
      always_ff @(posedge longest_clk) begin
          if (!rst_n) begin
              longest_step <= '0;
