@@ -100,14 +100,17 @@ module reset_tb;
         endcase
     endfunction
 
-    // Outputs held in reset: "0 in reset" in the Top ports table, ahb_hrdata
-    // from the fabric row of the Resets table, and test_tdo because the test
-    // reset puts the port into Test-Logic-Reset, where it reads 0. Each is
-    // checked from its own domain's first clock edge in reset.
+    // Outputs held in reset: "0 in reset" and "1 in reset" in the Top ports
+    // table, ahb_hrdata from the fabric row of the Resets table, and test_tdo
+    // because the test reset puts the port into Test-Logic-Reset, where it
+    // reads 0. Each is checked from its own domain's first clock edge in
+    // reset, but the bus response only from the third, since it first ends
+    // any response in progress.
     localparam int HELD = 6;
     localparam int CORE = 0;
     localparam int FABRIC = 1;
     localparam int TEST = 2;
+    localparam int RESPONSE = 3;
 
     function automatic logic [31:0] held_value(int index);
         case (index)
@@ -118,6 +121,10 @@ module reset_tb;
             4: return ahb_hrdata;
             default: return 32'(test_tdo);
         endcase
+    endfunction
+
+    function automatic logic [31:0] held_expected(int index);
+        return index == 2 ? 32'd1 : 32'd0;
     endfunction
 
     function automatic string held_name(int index);
@@ -134,7 +141,8 @@ module reset_tb;
     function automatic int held_domain(int index);
         case (index)
             0, 1: return CORE;
-            2, 3, 4: return FABRIC;
+            2, 3: return RESPONSE;
+            4: return FABRIC;
             default: return TEST;
         endcase
     endfunction
@@ -187,7 +195,7 @@ module reset_tb;
     // Every check samples on the falling edge of core_clk, which never meets an
     // edge of the other two clocks.
     int failures = 0;
-    bit held_window [3];
+    bit held_window [4];
     bit after_reset_window = 0;
     bit held_reported [HELD];
     bit control_reported [CONTROLS];
@@ -199,11 +207,11 @@ module reset_tb;
             held_samples[domain] += held_window[domain];
         end
         for (int index = 0; index < HELD; index++) begin
-            if (held_window[held_domain(index)] && held_value(index) !== 32'd0 && !held_reported[index]) begin
+            if (held_window[held_domain(index)] && held_value(index) !== held_expected(index) && !held_reported[index]) begin
                 held_reported[index] = 1;
                 failures++;
-                $display("in reset: %s is %0h at %0.3f ns, 0 expected", held_name(index),
-                         held_value(index), $realtime);
+                $display("in reset: %s is %0h at %0.3f ns, %0h expected", held_name(index),
+                         held_value(index), $realtime, held_expected(index));
             end
         end
         if (after_reset_window) begin
@@ -245,6 +253,8 @@ module reset_tb;
             begin
                 @(posedge fabric_clk);
                 held_window[FABRIC] = 1;
+                repeat (2) @(posedge fabric_clk);
+                held_window[RESPONSE] = 1;
             end
         join
         repeat (3) @(posedge test_clk);
@@ -256,6 +266,7 @@ module reset_tb;
         test_rst_n = 1;
         @(negedge fabric_clk);
         held_window[FABRIC] = 0;
+        held_window[RESPONSE] = 0;
         fabric_rst_n = 1;
         @(negedge core_clk);
         held_window[CORE] = 0;
