@@ -41,7 +41,7 @@ include tools/tools.mk
 -include tools/grade.mk
 -include tools/compact.mk
 
-.PHONY: ci ci-flow bench mutants coverage signoff handoff-1.0 signoff-tile signoff-top release-tile release-top doc-pictures layout-tile layout-top handoff synth-tile synth-top equiv-tile prove-synth-tile early-tile early-top FORCE
+.PHONY: ci ci-flow bench mutants coverage bench-compact mutants-compact coverage-compact signoff handoff-1.0 signoff-tile signoff-top release-tile release-top doc-pictures layout-tile layout-top handoff synth-tile synth-top equiv-tile prove-synth-tile early-tile early-top FORCE
 FORCE:
 
 # $(call stamp,FILE,INPUTS,SETTINGS) rewrites FILE only when the inputs' contents or
@@ -183,13 +183,31 @@ coverage:
 
 ci-flow: synth-tile place-tile check-floorplan-tile equiv-tile early-tile synth-top early-top
 
+# The signed-off release (1.3, compact): locked limits, design checks and the
+# bench of both levels on the patched sources, then mutants and coverage
+bench-compact: eco-sources
+	$(call run,$(SIGNOFF) run signoff/swd_tile_compact.toml --only lock$(comma)design$(comma)bench -j $(SIGNOFF_JOBS) --out build/ci/bench_tile_compact,build/ci/logs/bench_tile_compact.log,)
+	@tail -1 build/ci/logs/bench_tile_compact.log
+	$(call run,$(SIGNOFF) run signoff/swd_top_compact.toml --only lock$(comma)design$(comma)bench -j $(SIGNOFF_JOBS) --out build/ci/bench_top_compact,build/ci/logs/bench_top_compact.log,)
+	@tail -1 build/ci/logs/bench_top_compact.log
+
+mutants-compact: eco-sources
+	$(call run,$(SIGNOFF) run signoff/swd_top_compact.toml --only mutants -j $(SIGNOFF_JOBS) --out build/ci/mutants_top_compact,build/ci/logs/mutants_top_compact.log,)
+	@tail -1 build/ci/logs/mutants_top_compact.log
+	$(call run,$(SIGNOFF) run signoff/swd_tile_compact.toml --only mutants -j $(SIGNOFF_JOBS) --out build/ci/mutants_tile_compact,build/ci/logs/mutants_tile_compact.log,)
+	@tail -1 build/ci/logs/mutants_tile_compact.log
+
+coverage-compact: eco-sources
+	$(call run,$(SIGNOFF) run signoff/swd_top_compact.toml --only coverage -j $(SIGNOFF_JOBS) --out build/ci/coverage_top_compact,build/ci/logs/coverage_top_compact.log,)
+	@tail -1 build/ci/logs/coverage_top_compact.log
+	$(call run,$(SIGNOFF) run signoff/swd_tile_compact.toml --only coverage -j $(SIGNOFF_JOBS) --out build/ci/coverage_tile_compact,build/ci/logs/coverage_tile_compact.log,)
+	@tail -1 build/ci/logs/coverage_tile_compact.log
+
 # Every step runs even when an earlier one fails; the last line counts them.
-# bench-eco runs the locked limits, the patched design and its bench of
-# release 1.1, design-1000 the 1,000 MHz grade's lock and design checks, and
-# ci-flow-compact the compact derivative's tile flow and both early checks.
-# The 1,000 MHz grade's tile flow (ci-flow-tile-1000) runs in make signoff.
-CI_STEPS = bench bench-eco mutants coverage synth-tile place-tile check-floorplan-tile equiv-tile early-tile synth-top early-top \
-	design-1000 ci-flow-compact
+# ci-flow-compact runs the compact tile's flow through global placement with
+# its floorplan check and equivalence proof, and the early checks of both
+# compact levels. Releases 1.0, 1.1 and 1.2 are not in CI (README, Status).
+CI_STEPS = bench-compact mutants-compact coverage-compact ci-flow-compact
 
 ci:
 	@passed=0; failed=0; \
@@ -244,8 +262,6 @@ OWN_CHECKS_1_0 = scan-sim-tile scan-sim-top reset-sim-rtl reset-sim-top flat-tim
 OWN_CHECKS = scan-sim-tile scan-sim-eco reset-sim-rtl-eco reset-sim-eco flat-timing-eco metrics-eco power-ratios-eco ir-margin-eco
 OWN_CHECKS_1000 = scan-sim-tile-1000 scan-sim-top-1000 reset-sim-rtl-1000 reset-sim-top-1000 flat-timing-1000 metrics-1000 \
 	power-ratios-1000 ir-margin-1000
-SIGNOFF_STEPS = signoff-tile signoff-eco $(OWN_CHECKS) signoff-tile-1000 signoff-top-1000 $(OWN_CHECKS_1000) \
-	ci-flow-tile-1000 signoff-tile-compact signoff-top-compact $(OWN_CHECKS_COMPACT)
 
 # Each step leaves passed or failed in its own file, with its log beside it.
 # The tile's whole run comes first, since the top's run reads its result. The
@@ -270,26 +286,23 @@ $(STEP_DIR)/ir-margin-1000: $(STEP_DIR)/power-ratios-1000
 $(STEP_DIR)/flat-timing-compact: $(STEP_DIR)/signoff-top-compact
 $(STEP_DIR)/ir-margin-compact: $(STEP_DIR)/power-ratios-compact
 
-# Every release: the tiles' whole runs first, side by side, then two tops side
-# by side with the own checks one at a time, six jobs each, then the compact
-# top with its own checks. Memory allows two tops' runs at once.
+# The signed-off release (1.3, compact). Release 1.0's tile and top are laid
+# out first, because each compact level's frozen table starts from them. The
+# compact tile's whole run comes first, since the top's run reads its result,
+# and the own checks then run one after another beside the top's run.
+SIGNOFF_STEPS_COMPACT = signoff-tile-compact signoff-top-compact $(OWN_CHECKS_COMPACT)
+
 signoff:
 	$(MAKE) --no-print-directory layout-tile
 	$(MAKE) --no-print-directory layout-top
-	$(MAKE) --no-print-directory layout-eco
-	$(MAKE) --no-print-directory layout-tile-1000
-	$(MAKE) --no-print-directory layout-top-1000
 	$(MAKE) --no-print-directory layout-tile-compact
 	$(MAKE) --no-print-directory layout-top-compact
 	@rm -rf $(STEP_DIR)
-	@$(MAKE) --no-print-directory -j 3 SIGNOFF_JOBS=5 $(STEP_DIR)/signoff-tile $(STEP_DIR)/signoff-tile-1000 \
-	    $(STEP_DIR)/signoff-tile-compact $(STEP_DIR)/ci-flow-tile-1000
-	@$(MAKE) --no-print-directory -j 3 SIGNOFF_JOBS=6 $(STEP_DIR)/signoff-eco $(STEP_DIR)/signoff-top-1000 \
-	    $(addprefix $(STEP_DIR)/,$(OWN_CHECKS) $(OWN_CHECKS_1000))
+	@$(MAKE) --no-print-directory SIGNOFF_JOBS=8 $(STEP_DIR)/signoff-tile-compact
 	@$(MAKE) --no-print-directory -j 2 SIGNOFF_JOBS=8 $(STEP_DIR)/signoff-top-compact \
 	    $(addprefix $(STEP_DIR)/,$(OWN_CHECKS_COMPACT))
-	@passed=$$(grep -l '^passed$$' $(addprefix $(STEP_DIR)/,$(SIGNOFF_STEPS)) 2>/dev/null | wc -l); \
-	total=$(words $(SIGNOFF_STEPS)); \
+	@passed=$$(grep -l '^passed$$' $(addprefix $(STEP_DIR)/,$(SIGNOFF_STEPS_COMPACT)) 2>/dev/null | wc -l); \
+	total=$(words $(SIGNOFF_STEPS_COMPACT)); \
 	echo "$$passed of $$total passed"; \
 	test $$passed -eq $$total
 
