@@ -553,10 +553,11 @@ section Resets).
        it as a synchronous reset. cl_ready and pf_valid fall at the first edge.
        A beat offered at that edge is lost, and a round being sent is cut short.
    * - fabric_rst_n
-     - through a reset synchroniser, ahb_hreadyout rises at the third
+     - through a reset synchroniser, transfers taken normally from the third
        fabric_clk edge
-     - ahb_hreadyout is 0 during the reset, so a transfer to this unit waits.
-       Traffic and the counters carry on.
+     - ahb_hreadyout is 1 during the reset, and a transfer to this unit ends
+       with ERROR and has no effect. Traffic and the counters carry on, and a
+       flush or clear already passed to the core finishes.
    * - test_rst_n
      - at once, with no synchroniser (IEEE 1149.1 TRST)
      - Clears the test access controller and the MBIST run bit. Release it
@@ -566,7 +567,9 @@ The testbench asserts all three together with every clock running, then
 releases test_rst_n after 23.3 ns, fabric_rst_n 8.4 ns later and core_rst_n
 10.2 ns after that (core_rst_n low for about 35 core_clk cycles). This is the
 order we have verified, and we suggest the chip follows it. Shorter resets
-have not been simulated.
+have not been simulated. At power-up core_rst_n and fabric_rst_n must be low
+together for at least 4 fabric_clk cycles, because only both resets together
+clear the requests between the two sides.
 
 In mission mode tie test_mode and scan_en low. test_rst_n may be held low, or
 released with test_clk idle, because the test access controller then keeps
@@ -584,8 +587,8 @@ write at all.
 A patch that needs another boundary setting must therefore write CONFIG before
 its first round arrives:
 
-1. Wait for ahb_hreadyout after the fabric reset. Read ID (0x000), which must
-   be 0x5357_0001.
+1. Read ID (0x000) until it ends OKAY, since a transfer during the unit's
+   fabric reset ends with ERROR. It must read 0x5357_0001.
 2. Write CONFIG (0x004): bit 0 enables the east boundary, bit 1 the north
    boundary.
 3. Read STATUS (0x00C) until bit 3 (configuration pending) is 0, bit 2 (core
@@ -688,19 +691,21 @@ cycle, so about 6 us at 850 MHz. It needs core_clk running and the core out of
 reset.
 
 1. Shift 1 into MBIST_CTRL. At the third core_clk edge after run rises, MBIST
-   becomes active. cl_ready falls and STATUS bit 4 is set.
-2. MBIST waits until the sequencer has finished its step and both the sequencer
-   and the arrival are idle, then takes the SRAMs. The packer keeps sending.
+   becomes active, and cl_ready falls at the next edge. STATUS bit 4 is set.
+2. MBIST waits until no step, prefetch or beat write is in progress (a LOAD
+   may run beside the grant), then takes the SRAMs. The packer keeps
+   sending.
 3. After both passes the buffer is emptied. Rounds waiting in it, and a partial
    round, are dropped without being counted. The rounds in the window and a
    staged round are kept.
 4. Read MBIST_STATUS until done is 1. A 1 in fail[j] marks SRAM j as faulty.
-5. Shift 0 into MBIST_CTRL. done and fail clear, and cl_ready can rise again
-   from the second core_clk cycle after MBIST sees run fall.
+5. Shift 0 into MBIST_CTRL. done and fail clear, and cl_ready can be 1 again
+   from the third core_clk cycle after the edge at which MBIST sees run fall.
 
 The test is therefore for a stopped stream. If run falls before done, the
-test is aborted and the buffer is still emptied, unless nothing had yet
-touched the SRAMs.
+test is aborted and the buffer is still emptied. If MBIST sees run fall no
+later than the first cycle of the grant, nothing has touched the SRAMs and
+the buffer is kept.
 
 The 16 units can run their tests together, but note the power. MBIST accesses
 every SRAM in every cycle, which at the specification's 1.5 mW per access a

@@ -155,7 +155,7 @@ All core-domain outputs and AHB outputs are driven by flops.
      - 1
      - fabric_clk
      - west
-     - slave ready, 0 in reset
+     - slave ready, 1 in reset
    * - ahb_hrdata
      - out
      - 32
@@ -273,7 +273,7 @@ pointer advance and ROUNDS_IN count it. Framing errors are handled as follows.
    * - Input
      - Outcome
    * - beats before the first cl_first after a core reset, a completed round
-       or an MBIST run
+       or an MBIST run that emptied the buffer
      - dropped, each counted in FRAMING_ERRORS
    * - cl_first on beat 1, 2 or 3
      - the round restarts at the same address and the earlier beats are
@@ -281,8 +281,8 @@ pointer advance and ROUNDS_IN count it. Framing errors are handled as follows.
 
 cl_ready is 1 only in a cycle in which the core is out of reset, a
 configuration has been captured since the reset, fewer than 256 rounds are
-pending, the SRAMs are not read, MBIST is not active, and MBIST did not stop
-being active in the cycle before. A beat 3 that is still in the beat register
+pending, the SRAMs are not read, and MBIST was active in neither of the two
+cycles before. A beat 3 that is still in the beat register
 counts as pending. The SRAMs are read for the prefetch in a single cycle, and
 cl_ready is low in exactly that cycle.
 
@@ -359,7 +359,9 @@ no effect, and ahb_hburst and ahb_hprot are not used.
      - reads 0
      - [0] writing 1 requests a flush. Writing 0 has no effect. Writing 1
        while STATUS[1] is set asks for one more flush, which starts once the
-       current handshake has finished. [1] writing 1 clears LONGEST_STEP and
+       current handshake has finished: its request rises one fabric_clk
+       cycle after the earlier acknowledge has returned to 0 on the fabric
+       side. [1] writing 1 clears LONGEST_STEP and
        FULLEST_BUFFER (release 1.1). A write with both bits set does both.
    * - 0x00C
      - STATUS
@@ -396,12 +398,14 @@ no effect, and ahb_hburst and ahb_hprot are not used.
      - RO, core
      - 0
      - [15:0] most core cycles from the GROW cycle to the COMMIT cycle of one
-       step, saturating at 0xFFFF
+       step (the COMMIT cycle minus the GROW cycle, 11 for the shortest step),
+       saturating at 0xFFFF
    * - 0x028
      - FULLEST_BUFFER
      - RO, core
      - 0
-     - [8:0] most rounds pending in the buffer (0 to 256)
+     - [8:0] most rounds pending in the buffer (0 to 256), counting rounds
+       whose beat 3 has been written
 
 Registers marked core are core-side. The seven counters live in the core
 domain and reset with the core only, and a CONTROL write is passed to the core.
@@ -412,8 +416,9 @@ zero-extended, and each takes a new value only when it is strictly larger.
 Only a core reset or a clear (CONTROL[1]) takes them back down.
 
 A COMMIT can report up to eight faults at once, and PARITY_FAULTS takes them
-one a cycle. A snapshot may therefore lag it by up to 8 cycles, and it is
-exact once the links are quiet.
+one a cycle. The n faults of a COMMIT in cycle K are added at the ends of
+cycles K + 2 to K + n + 1, so a snapshot captured in K + n + 2 or later holds
+them all.
 
 .. list-table::
    :header-rows: 1
@@ -427,13 +432,14 @@ exact once the links are quiet.
      - a configuration has been captured since the core reset
    * - 1
      - flush busy
-     - a flush has been requested and not yet acknowledged
+     - a flush has been requested and its handshake has not yet finished
    * - 2
      - core in reset
      - the synchronised core reset flag is set
    * - 3
      - configuration pending
-     - a configuration transfer has not yet been acknowledged
+     - a configuration transfer has not yet been acknowledged, or the core
+       has no configuration (bit 0 is 0)
    * - 4
      - MBIST active
      - MBIST holds the buffer
@@ -492,13 +498,16 @@ has acted, a clear queued behind another included. It asks for its snapshot
 as soon as that clear's acknowledge reaches the fabric side, while STATUS[5]
 may still be set, so it returns values from after the clear. Read back to back
 behind one clear, it has 8 to 12 wait states, against 4 to 6 for a plain
-counter read. Behind a clear queued while another was in flight it can have
+counter read, and read later while that clear is still in flight, 4 to 12.
+Behind a clear queued while another was in flight it can have
 up to 26.
 
 Writes to CONFIG and CONTROL and reads of ID, CONFIG, CONTROL and STATUS
 complete with no wait state. A read of a counter asks the core for a fresh
 snapshot of all seven and holds ahb_hreadyout low until it arrives, which
-takes 4 to 6 fabric_clk cycles. Two reads therefore come from different
+takes 4 to 6 fabric_clk cycles, and up to 9 when it follows another counter
+read within two idle cycles, because that read's handshake must first return
+to idle. Two reads therefore come from different
 snapshots.
 
 A write to CONFIG does not wait. The fabric side sends the whole configuration
@@ -515,7 +524,9 @@ then both high). It is given for:
 * a write to ID, STATUS or a counter,
 * a counter read or a CONTROL write while the synchronised core reset flag
   (STATUS[2]) is set,
-* a counter read that is waiting for its snapshot when that flag rises.
+* a counter read that is waiting for its snapshot when that flag rises,
+* a transfer taken while the fabric side is in reset, and a counter read
+  still waiting when that reset begins (section Resets).
 
 A write that ends with ERROR has no effect.
 
@@ -526,8 +537,9 @@ The test access port follows the IEEE 1149.1 state machine on test_clk. Its
 flops clear asynchronously on test_rst_n and are not on the scan chains. The
 instruction register is 4 bits, captures 4'b0101, and holds IDCODE after reset.
 Data shifts in on test_tdi and out on test_tdo bit 0 first. The instruction
-and MBIST_CTRL are updated at the rising test_clk edge in Update-IR and
-Update-DR.
+and MBIST_CTRL are updated at the rising test_clk edge that leaves Update-IR
+or Update-DR, half a cycle after the falling edge at which IEEE 1149.1 updates
+them.
 
 .. list-table::
    :header-rows: 1
@@ -598,11 +610,12 @@ below, so a macro sees 2 x 10 x 256 = 5,120 operations:
 A test is run through the test access port as follows.
 
 1. Shift 1 into MBIST_CTRL. The run bit is synchronised into core_clk.
-2. MBIST becomes active at the third core_clk edge after run rises. cl_ready
-   falls and STATUS[4] is set. The arrival takes no more beats, and the
+2. MBIST becomes active at the third core_clk edge after run rises, and
+   cl_ready falls at the next edge. STATUS[4] is set. The arrival takes no more beats, and the
    sequencer finishes its current step and starts no new step or prefetch.
    The packer keeps sending.
-3. When the sequencer and the arrival are idle, MBIST is granted the SRAMs,
+3. When no step, prefetch or beat write is in progress (a LOAD may run beside
+   the grant), MBIST is granted the SRAMs,
    issues its first operation one cycle later and runs both passes. fail[j] is
    set by any mismatch in macro j.
 4. The buffer is emptied (the pending rounds and a partial round are
@@ -612,12 +625,15 @@ A test is run through the test access port as follows.
    and cl_ready low, until run falls.
 6. Read MBIST_STATUS until done is 1. A 1 in fail[j] marks macro j as faulty.
 7. Shift 0 into MBIST_CTRL. MBIST sees run fall at the third core_clk edge,
-   done and fail clear and MBIST stops being active. cl_ready can rise again
-   from the second cycle after. A new test needs run to rise again.
+   done and fail clear and MBIST stops being active. cl_ready can be 1 again
+   from the third cycle after that edge. A new test needs run to rise again.
 
 If run falls before done, the test is aborted, the buffer is emptied too, and
-done and fail clear. If it falls before the grant, nothing has touched the
-SRAMs and the buffer is kept.
+done and fail clear. MBIST then stops being active at the ninth core_clk edge
+after run falls, six edges later than after a finished test. If MBIST sees run
+fall no later than the first cycle of the grant, nothing has touched the SRAMs
+and the buffer is kept: the arrival goes on as before, with a partial round
+kept and no new cl_first needed.
 
 Tile ports
 ==========
@@ -810,17 +826,22 @@ other two running.
        configuration again, cfg_valid rises and cl_ready follows (STATUS[0]).
        A beat offered earlier waits. Core-side accesses get ERROR until
        STATUS[2] reads 0. In the testbench the first counter read to get OKAY
-       completed 9 fabric_clk cycles after core_rst_n rose. If MBIST run is
-       still set, the test starts again from the beginning.
+       completed 9 fabric_clk cycles after core_rst_n rose. A configuration
+       transfer that the reset cut off is completed after it, and the current
+       value follows if it differs. If MBIST run is still set, the test starts
+       again from the beginning.
    * - fabric
-     - AHB slave, CONFIG (to 0x3), ahb_hrdata (to 0), the fabric side of all
-       crossings
-     - ahb_hreadyout is 0 and ahb_hresp OKAY, so a transfer offered now
-       waits. The core keeps its active configuration and cfg_valid, so
-       traffic continues and cl_ready is not affected. The counters keep
-       counting.
-     - ahb_hreadyout rises at the third rising fabric_clk edge after
-       fabric_rst_n rises, and the next edge takes a waiting address phase.
+     - AHB slave, CONFIG (to 0x3), ahb_hrdata (to 0), and a flush or clear
+       written but not yet passed to the core
+     - ahb_hreadyout is 1 and ahb_hresp OKAY from the third fabric_clk edge
+       of the reset. Every transfer taken during the reset ends with ERROR
+       and has no effect, and so does a counter read left waiting when it
+       begins. A request already passed to the core is held until the core
+       acknowledges it. The core keeps its active configuration and
+       cfg_valid, so traffic continues and cl_ready is not affected. The
+       counters keep counting.
+     - The third rising fabric_clk edge after fabric_rst_n rises takes an
+       address phase normally, and one taken at the second still gets ERROR.
        Once any configuration transfer in flight has finished its handshake,
        CONFIG = 0x3 is sent to the core (STATUS[3] until acknowledged) and
        applied at the next GROW.
@@ -833,18 +854,29 @@ other two running.
      - The first test_clk rising edge is taken by the test access port
        normally, provided test_rst_n rose at least a recovery time before it.
 
-A transfer offered during a fabric reset waits with ahb_hreadyout low and
-completes after the reset, so the bus master may leave reset before the slave.
-This departs on purpose from the usual AHB-Lite reset value of HREADYOUT,
-which is 1, because no port of the unit accepts a transfer while the logic
-behind it is in reset.
+A transfer taken during a fabric reset ends with ERROR and has no effect, so
+no port of the unit accepts a transfer while the logic behind it is in reset.
+A bus master that leaves reset before the unit retries until it gets OKAY,
+for example by reading ID. ahb_hreadyout is 1 in reset, the usual AHB-Lite
+value, so the bus never waits on the unit while it is in reset.
+
+A fabric reset does not withdraw a request that has already crossed to the
+core (a configuration transfer, a flush, a clear or a counter snapshot). The
+request is held until the core acknowledges it, and the next request of its
+kind starts only after that handshake has finished, so it can never take the
+earlier acknowledge for its own. A counter read left waiting by the reset has
+ended with ERROR, so its snapshot is not used, and a counter read after the
+reset waits for that handshake before it asks for a fresh snapshot. Only both
+resets together clear these requests, so at power-up core_rst_n and
+fabric_rst_n must be asserted together for at least 4 fabric_clk cycles.
 
 A flush requested before a core reset stays requested and is served once after
-it, on the empty window, so no round is sent for it. A fabric reset withdraws a
-flush request. If the core had already started that flush it finishes it, and
-otherwise the request is lost. STATUS[1] reads 0 after a fabric reset, except
-for a few cycles at the end of a flush the core had started, and a new CONTROL
-write starts a flush once the earlier handshake has finished.
+it, on the empty window, so no round is sent for it. A fabric reset drops a
+flush that was written but not yet passed to the core. A flush already passed
+is finished by the core, and STATUS[1] reads 1 until its handshake has
+finished. A CONTROL write after the reset starts a new flush once that
+handshake has finished, and the new flush records its own write pointer, so
+when STATUS[1] clears every round accepted before the write has been sent.
 
 A core reset sets both maxima to 0. If the core had already acknowledged a
 clear in flight, the reset ends that handshake, and STATUS[5] can clear while
@@ -852,10 +884,8 @@ STATUS[2] is still set. Otherwise the request stays, and the core acts on it
 in its first cycles out of reset, which only repeats the reset's work. A clear
 queued behind the one in flight is carried out after the reset. A counter read waiting for that clear ends with
 ERROR when STATUS[2] rises, as any waiting counter read does. A fabric reset
-withdraws a clear request. If the core had already seen it the maxima are
-cleared, and otherwise the request is lost, so after a fabric reset the
-maxima may or may not have been cleared. STATUS[5] reads 0 after a fabric
-reset, except for a few cycles while the core's acknowledge returns to 0, and
+drops a clear that was written but not yet passed to the core. A clear already
+passed is carried out, STATUS[5] reads 1 until its handshake has finished, and
 a new clear starts once it has. A test reset does not touch the clear.
 
 Requests that meet
@@ -889,7 +919,8 @@ Requests that meet
        The flush is acted on while the sequencer waits, drains the D rounds
        (each is sent) and then acknowledges.
    * - a flush acknowledge and the packer
-     - STATUS[1] clears as soon as the window is empty, while up to two
+     - STATUS[1] clears once the flush's handshake has finished, a few cycles
+       after the window is empty, while up to two
        rounds may still be in the packer. They leave as usual, and
        ROUNDS_OUT counts them.
    * - a flush against arriving rounds
@@ -903,6 +934,14 @@ Requests that meet
        counter read already waiting when the flag rises also ends with ERROR.
        ID, CONFIG and STATUS are served normally, and a CONFIG write is sent
        once the core is out of reset.
+   * - an AHB transfer during a fabric reset
+     - It ends with ERROR and has no effect, also when another slave's data
+       phase ends during the reset and so hands this unit its address phase.
+       A counter read left waiting when the reset begins ends the same way.
+   * - a flush or a clear in flight at a fabric reset
+     - The core finishes it, and STATUS[1] or STATUS[5] stays set until its
+       handshake has finished. A CONTROL write after the reset starts a new
+       request once it has, and a new flush records its own write pointer.
    * - MBIST against pending traffic
      - MBIST waits until the sequencer and the arrival are idle, with
        cl_ready held low. It then runs and empties the buffer. Rounds in the
@@ -946,7 +985,8 @@ Requests that meet
        wrapping counters in that snapshot are current.
    * - a second clear while STATUS[5] is set
      - It asks for one more clear, which acts once the current handshake has
-       finished. Further clears written before that one starts are merged
+       finished: its request rises one fabric_clk cycle after the earlier
+       acknowledge has returned to 0 on the fabric side. Further clears written before that one starts are merged
        with it. Every clear write is followed by a clear that acts after it.
    * - a clear and a flush in one write, or a clear during a flush
      - Each has its own handshake and they run side by side. A step that the

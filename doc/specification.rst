@@ -65,7 +65,8 @@ tile edge next to column c.
 
 The slots form a ring. Each tile keeps a pointer ``newest`` (a slot index) and
 ``count`` (valid rounds, 0 to D). The age of slot s is (newest - s) mod D, and
-slot s is valid when its age is less than count. Age 0 is the newest valid
+slot s is valid when its age is less than count. After a reset newest = D - 1
+and count = 0, so the first round is loaded into slot 0. Age 0 is the newest valid
 round and age count-1 the oldest. The eight tiles receive the same commands,
 so their pointers agree, and the sequencer keeps a copy of count. An
 invalid slot holds all-zero round bits (defect, E, N, T and the stored T
@@ -238,7 +239,9 @@ peel word. A lane whose edge is grown but whose register does not yet hold a
 peel word is unknown. The check looks at bits [10:6] only, so a lane holding
 the no-edge code also counts as known, and with parent field 7 it is never a
 child. Tile 7's east_in is tied to the no-edge code, so a disabled east
-boundary never holds up PEEL.
+boundary never holds up PEEL. An enabled east boundary reaches tile 7's nodes
+through the same lane input registers, which still hold label 0 in the first
+PEEL cycle, so it is unknown in that cycle.
 
 A node becomes done when it has no unknown neighbour and all its children are done.
 Its parity is set at the same time to its defect bit XOR the parities of its
@@ -353,6 +356,8 @@ seq_cmd.
      - Starts a step when count = D and a round is staged, or when a flush
        drain is active and count > 0, and MBIST is not active. The active
        configuration is taken from the holding register in the same cycle.
+       For the prefetch and GROW, MBIST counts as active also in the first
+       cycle after it stops being active.
    * - PEEL
      - Issued one cycle after the first cycle of the GROW phase in which the
        flags are used and all eight settled flags are set.
@@ -398,7 +403,8 @@ None of them can fall during PEEL except through a commit.
 With COMMIT in cycle K, a packer buffer is reserved at the end of K, the tiles
 load corr_data at the end of K + 1, and the packer captures it at the end of
 K + 3, one cycle later than needed for margin. The staged round is loaded with
-LOAD in K + 2. The next GROW comes in K + 6 at the earliest, because the round
+LOAD in K + 2, and the next round is read in K + 3. A packer buffer is free
+again from the cycle after its round's beat 4 is taken. The next GROW comes in K + 6 at the earliest, because the round
 behind it must be prefetched first. A step therefore costs at least 17 cycles
 of control: 6 in GROW, 5 in PEEL and 6 from COMMIT to the next GROW.
 
@@ -428,8 +434,11 @@ window, then drains the window by committing with no staged round until count
 is 0, and then acknowledges. The prefetch reads no round at or past the
 recorded pointer until the flush is acknowledged, so rounds completed after
 the request wait in the buffer and are processed normally after the drain.
-The acknowledge rises as soon as count is 0 with no step running. It does not
-wait for the packer, which may still hold the last two rounds.
+When a LOAD brings in the last round before the recorded pointer, the drain's
+first GROW comes two cycles after it. The acknowledge rises as soon as count is
+0 with no step running. With the drain's last COMMIT in K, the acknowledge
+rises in K + 2 and the prefetch can read again from K + 3. It does not wait
+for the packer, which may still hold the last two rounds.
 
 When an MBIST run ends, the read pointer moves up to the write pointer, which
 drops the pending rounds and a partial round, and a recorded flush target
