@@ -37,7 +37,7 @@ def read_text(path):
 
 
 def figure(log, name, path):
-    match = re.search(rf"^FIGURE {name} (\d+)$", log, re.MULTILINE)
+    match = re.search(rf"^FIGURE {name} (\d+(?:\.\d+)?)$", log, re.MULTILINE)
     if not match:
         raise CheckError(f"{path}: no FIGURE {name}")
     return float(match.group(1))
@@ -281,10 +281,12 @@ def main():
                             f"duty {duty:.3f} and {density:.3g} toggles/s in the dump)")
 
     # Full load is arrival at one round per 64 cycles at the highest error rate
-    # that the unit sustains, and quarter load runs at the same rate.
+    # that the unit sustains, and quarter load runs at the same rate. The
+    # figure is the mean the unit sustains with rounds offered as fast as it
+    # takes them, which must not exceed the arrival interval.
     full = runs["full_load"]
     if full["round_cycles"] > 64:
-        failures.append(f"full load: {full['round_cycles']:.0f} cycles a round at {full['error_ppm']} errors per "
+        failures.append(f"full load: {full['round_cycles']:.2f} cycles a round at {full['error_ppm']} errors per "
                         f"million edges, so arrival is not sustained")
     if full["error_ppm"] < runs["workload"]["error_ppm"]:
         failures.append(f"full load runs at {full['error_ppm']} errors per million edges, below the rated "
@@ -300,7 +302,7 @@ def main():
     lines.append(f"idle / full load, std cells   {idle_ratio * 100:6.2f}%   limit {IDLE_LIMIT * 100:.0f}%")
     lines.append(f"quarter / full load, total    {quarter_ratio * 100:6.2f}%   limit {QUARTER_LIMIT * 100:.0f}%")
     lines.append(f"SRAM enables in idle window   {sum(idle['counts'].values()):6d}    limit 0")
-    lines.append(f"full load: {full['round_cycles']:.0f} cycles a round; worst tile {worst} at "
+    lines.append(f"full load: {full['round_cycles']:.2f} cycles a round sustained; worst tile {worst} at "
                  f"{worst_values[3] * 1e3:.4f} mW, tile mean {mean_values[3] * 1e3:.4f} mW")
     sram_mw = SRAM_ACCESS_W * SRAM_RATED_PERIOD_NS / period_ns * 1e3
     lines.append(f"(mW at TT; SRAM at {sram_mw:.3g} mW per access a cycle; total is std cells and SRAM; "
