@@ -469,3 +469,96 @@ Every run named in the last column passed on the layouts of run record
 "Compact layout 1", in the workspace and in the clean-checkout run of run
 record "Release 1.3 sign-off". The lane band check (C5) and the floorplan
 report (C10) ran only as part of the layout, with no depth-4 or failing case.
+
+Fabric reset mends
+==================
+
+Two faults of a fabric reset alone were found in the function of releases 1.1
+to 1.3 (rows F1 and F2). Their mend in the register block, and the interface
+document's new text for a fabric reset, were then worked through in one more
+independent pass, given only the requirements and that text. Rows F3 to F9
+are its findings. The pass also worked the release edges, a multi-slave bus,
+a request held through resets of 1 to 10 cycles at every phase of its
+handshake, a stalled flush, a clear followed by a counter read, CONFIG writes
+around the reset and power-up, and found them sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 30 21
+
+   * -
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - A flush is stalled by pf_ready low, a fabric reset clears the request,
+       and a second CONTROL write raises a new one while the core is still in
+       the first drain. The core acknowledges the old flush, which the
+       fabric side takes for the new one, so rounds 9 to 11 of 12 stay in the
+       window with STATUS[1] clear.
+     - serious
+     - A request already passed to the core is held through a fabric reset
+       until acknowledged, for all four handshakes, so the next one starts
+       only after it has finished.
+     - bench, flush run (flush after a fabric reset)
+   * - F2
+     - Another slave's data phase ends during this unit's fabric reset while
+       its address phase is on the bus. The write of CONFIG or the read of ID
+       is taken, then dropped by the reset, and ends OKAY with no effect.
+     - serious
+     - ahb_hreadyout is 1 in reset and every transfer taken in it, or a
+       counter read it leaves waiting, ends with ERROR.
+     - bench, fabric_reset run (second slave); reset check
+   * - F3
+     - The Resets row said ahb_hreadyout 1 and ahb_hresp OKAY in reset,
+       which contradicts the ERROR response to a transfer taken then.
+     - minor
+     - The exception is stated in the row and the port table, and the
+       response is given edge by edge.
+     - interface, Resets
+   * - F4
+     - A write, an ERROR or a waiting counter read in progress at the first
+       edge of the reset had no stated outcome.
+     - minor
+     - Given edge by edge. An ERROR in progress finishes, a waiting read gets
+       a two-cycle ERROR, and a write ending at edge 1 completes OKAY with
+       the reset value taking over.
+     - interface, Resets
+   * - F5
+     - A clear or flush written while another was in flight is dropped by
+       the reset, against the rule that every clear write is followed by a
+       clear that acts after it.
+     - minor
+     - The rule is stated with the reset as its exception, and software
+       writes CONTROL again after a fabric reset. The design is unchanged.
+     - interface, Resets and Clearing the maxima
+   * - F6
+     - STATUS[3] after a fabric reset was not given while the held transfer
+       and then the resend of 0x3 are pending.
+     - minor
+     - Bit 3 is set from the first edge of the reset until the resend is
+       acknowledged.
+     - interface, STATUS
+   * - F7
+     - "Only both resets together" had no cycle definition, and a fabric
+       reset that starts within about two fabric_clk cycles of the end of a
+       core reset can clear a request that the core, already out of reset,
+       has begun to acknowledge. A later request can then take that
+       acknowledge.
+     - minor
+     - The clear is defined at a fabric_clk edge with the core reset flag
+       set. The narrow overlap is not mended and stays a listed weakness.
+     - interface, Resets (weakness in the README)
+   * - F8
+     - The specification's crossing table had no row for the clear, and its
+       reset paragraph put every fabric flop on the synchronous reset.
+     - minor
+     - Row added, and the request flops are named as the exception.
+     - specification, Clocks, resets and modes
+   * - F9
+     - Whether a held handshake runs on through the reset, and the wait of
+       the first counter read after it, were not given.
+     - minor
+     - It runs on, and that read has up to 12 wait states.
+     - interface, Resets

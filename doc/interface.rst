@@ -155,7 +155,7 @@ All core-domain outputs and AHB outputs are driven by flops.
      - 1
      - fabric_clk
      - west
-     - slave ready, 1 in reset
+     - slave ready, 1 in reset except in an ERROR response
    * - ahb_hrdata
      - out
      - 32
@@ -167,7 +167,7 @@ All core-domain outputs and AHB outputs are driven by flops.
      - 1
      - fabric_clk
      - west
-     - 1 for ERROR, 0 in reset
+     - 1 for ERROR, 0 in reset except in an ERROR response
    * - test_clk
      - in
      - 1
@@ -438,8 +438,10 @@ them all.
      - the synchronised core reset flag is set
    * - 3
      - configuration pending
-     - a configuration transfer has not yet been acknowledged, or the core
-       has no configuration (bit 0 is 0)
+     - a configuration is waiting to be sent or its transfer has not yet been
+       acknowledged, or the core has no configuration (bit 0 is 0). A fabric
+       reset sets it from its first edge until the resend of 0x3 is
+       acknowledged.
    * - 4
      - MBIST active
      - MBIST holds the buffer
@@ -834,10 +836,11 @@ other two running.
      - AHB slave, CONFIG (to 0x3), ahb_hrdata (to 0), and a flush or clear
        written but not yet passed to the core
      - ahb_hreadyout is 1 and ahb_hresp OKAY from the third fabric_clk edge
-       of the reset. Every transfer taken during the reset ends with ERROR
-       and has no effect, and so does a counter read left waiting when it
-       begins. A request already passed to the core is held until the core
-       acknowledges it. The core keeps its active configuration and
+       of the reset, except in the two ERROR cycles after each transfer
+       taken. Every transfer taken during the reset ends with ERROR and has
+       no effect, and so does a counter read left waiting when it begins. A
+       request already passed to the core is held until the core
+       acknowledges it, and its handshake runs on through the reset. The core keeps its active configuration and
        cfg_valid, so traffic continues and cl_ready is not affected. The
        counters keep counting.
      - The third rising fabric_clk edge after fabric_rst_n rises takes an
@@ -857,8 +860,24 @@ other two running.
 A transfer taken during a fabric reset ends with ERROR and has no effect, so
 no port of the unit accepts a transfer while the logic behind it is in reset.
 A bus master that leaves reset before the unit retries until it gets OKAY,
-for example by reading ID. ahb_hreadyout is 1 in reset, the usual AHB-Lite
-value, so the bus never waits on the unit while it is in reset.
+for example by reading ID. fabric_rst_n is the unit's own reset, not the
+bus's HRESETn, but ahb_hreadyout is 1 in it as AHB-Lite asks of a slave in
+reset, except in the ERROR response to a transfer taken. The edges are as
+follows, with edge 1 the first rising fabric_clk edge after fabric_rst_n
+falls:
+
+* An ERROR response already in progress at edge 1 finishes normally.
+* A counter read still waiting at edge 1 gets ahb_hresp 1 with ahb_hreadyout
+  0 after edge 1, and both 1 after edge 2.
+* A transfer taken at edge n of the reset, up to the second rising edge after
+  fabric_rst_n rises, gets ahb_hresp 1 with ahb_hreadyout 0 after edge n, and
+  both 1 after edge n + 1.
+* Otherwise ahb_hreadyout is 1 and ahb_hresp 0 from edge 1, or from edge 3
+  when the state before the reset is unknown, as at power-up.
+
+A write whose data phase ends at edge 1 has its data phase completed OKAY,
+and a reset value overwrites its effect where the reset clears the register
+(CONFIG). A CONTROL write ending at edge 1 starts nothing.
 
 A fabric reset does not withdraw a request that has already crossed to the
 core (a configuration transfer, a flush, a clear or a counter snapshot). The
@@ -866,14 +885,19 @@ request is held until the core acknowledges it, and the next request of its
 kind starts only after that handshake has finished, so it can never take the
 earlier acknowledge for its own. A counter read left waiting by the reset has
 ended with ERROR, so its snapshot is not used, and a counter read after the
-reset waits for that handshake before it asks for a fresh snapshot. Only both
-resets together clear these requests, so at power-up core_rst_n and
-fabric_rst_n must be asserted together for at least 4 fabric_clk cycles.
+reset waits for that handshake before it asks for a fresh snapshot, with up
+to 12 wait states. A request is cleared at a fabric_clk edge of a fabric
+reset at which the synchronised core reset flag (STATUS[2]) is set, and only
+then, so at power-up core_rst_n and fabric_rst_n must be asserted together
+for at least 4 fabric_clk cycles. A core reset too short for the flag leaves
+the request held, and the core serves it again after its reset, as after a
+core reset alone.
 
 A flush requested before a core reset stays requested and is served once after
 it, on the empty window, so no round is sent for it. A fabric reset drops a
-flush that was written but not yet passed to the core. A flush already passed
-is finished by the core, and STATUS[1] reads 1 until its handshake has
+flush that was written but not yet passed to the core, such as one queued
+behind a flush in flight. Software that sees a fabric reset writes CONTROL
+again. A flush already passed is finished by the core, and STATUS[1] reads 1 until its handshake has
 finished. A CONTROL write after the reset starts a new flush once that
 handshake has finished, and the new flush records its own write pointer, so
 when STATUS[1] clears every round accepted before the write has been sent.
@@ -884,9 +908,11 @@ STATUS[2] is still set. Otherwise the request stays, and the core acts on it
 in its first cycles out of reset, which only repeats the reset's work. A clear
 queued behind the one in flight is carried out after the reset. A counter read waiting for that clear ends with
 ERROR when STATUS[2] rises, as any waiting counter read does. A fabric reset
-drops a clear that was written but not yet passed to the core. A clear already
-passed is carried out, STATUS[5] reads 1 until its handshake has finished, and
-a new clear starts once it has. A test reset does not touch the clear.
+drops a clear that was written but not yet passed to the core, so the rule
+that every clear write is followed by a clear that acts after it holds only
+for writes that a fabric reset has not dropped. A clear already passed is
+carried out, STATUS[5] reads 1 until its handshake has finished, and a new
+clear starts once it has. A test reset does not touch the clear.
 
 Requests that meet
 ==================

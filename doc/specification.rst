@@ -729,7 +729,10 @@ Each domain has a separate active-low reset port (core_rst_n, fabric_rst_n,
 test_rst_n), asserted asynchronously. core_rst_n and fabric_rst_n are released
 through a reset_sync on the second clock edge, and the domain's flops use the
 synchronised reset as a synchronous reset, because no ASAP7 scan flop has an
-asynchronous one. Tiles register rst_n before use. test_rst_n goes straight to
+asynchronous one. The exceptions are the fabric side's request flops of the
+four handshakes below, which a fabric reset alone leaves to finish their
+handshake and which only a fabric reset with the core reset flag set clears.
+Tiles register rst_n before use. test_rst_n goes straight to
 the asynchronous clears of the test access controller, which also holds the
 MBIST run bit. It has no synchroniser, because IEEE 1149.1's TRST is
 asynchronous and a synchroniser would make the controller ignore the first
@@ -748,6 +751,9 @@ The clock domains meet only at these crossings:
      - fabric to core
      - request and acknowledge, data held from request to acknowledge
    * - flush request and done
+     - fabric to core and back
+     - four-phase request and acknowledge on levels
+   * - clear of the maxima, request and acknowledge
      - fabric to core and back
      - four-phase request and acknowledge on levels
    * - counter snapshot
