@@ -148,7 +148,7 @@ HANDOFF_COMPACT = build/handoff_compact
 HANDOFF_COMPACT_VARS = $(COMPACT_TOP_VARS) HANDOFF=$(HANDOFF_COMPACT) \
 	HANDOFF_CONSTRAINTS_swd_tile=constraints/swd_tile_compact HANDOFF_CONSTRAINTS_swd_top=constraints/swd_top_eco \
 	HANDOFF_VIEW_BUDGETS="1176 575 870 760 seq_en 610 round_load 450 corr_data 560" \
-	TILE_RUN="Compact layout 1, tile" TOP_RUN="Compact layout 1, top"
+	TILE_RUN="Compact layout 1, tile" TOP_RUN="Compact layout 2, top"
 
 .PHONY: handoff-compact
 
