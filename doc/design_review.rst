@@ -168,8 +168,9 @@ was fixed. The last column names the check that now covers the fix.
 
 Every row's check now exists. The bench has twelve runs (workload, quarter,
 idle, backpressure, core_reset, fabric_reset, test_reset, mbist, ahb, faults,
-flush and directed), and all of them pass. The workload run measures 64 cycles
-a round and the quarter-load run 256. The two sequencer assertions that cover
+flush and directed), and all of them pass. The workload run sustains 32.66
+cycles a round with rounds offered as fast as they are taken, and the
+quarter-load run retires one round per 256 cycles. The two sequencer assertions that cover
 R3 are part of the RTL, so they are checked in every run.
 
 Some checks wait for a later run and have not been run yet:

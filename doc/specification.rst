@@ -449,7 +449,12 @@ Rated workload
 
 The unit is rated at one round per 64 core cycles (75.3 ns). The mean number
 of cycles between retired rounds in steady state must not exceed 64 on the
-workload below.
+workload below. The bench measures it with rounds offered as fast as cl_ready
+takes them, so that the buffer fills and the unit sets the pace: the workload
+run follows its paced part with a 300-round stream and takes the mean from
+the 40th retired round of that stream to the last one retired before the
+closing flush (FIGURE round_cycles, with two decimals). A mean above 64 fails
+the run. The rated workload sustains 32.66 cycles a round.
 
 The workload draws independent errors on every edge with probability 1%. The
 T edges stand for measurement errors, so this is the phenomenological noise
@@ -467,59 +472,52 @@ and cl_ready falls when it is full.
 Full load
 ---------
 
-Full load is sustained arrival at one round per 64 cycles at the highest error
-rate that the unit keeps up with, which is 3.69% per edge (36,875 errors per
-million edges). About 18% of vertices then carry a defect, and in the power
+Full load is sustained arrival at one round per 64 cycles at 3.69% errors per
+edge (36,875 errors per million edges), close to the highest error rate that
+the unit keeps up with. About 18% of vertices then carry a defect, and in the power
 check's full_load run the tiles are clocked in 98% of the cycles. Above that
 rate, steps take longer on average than rounds take to arrive. The backlog in
 the buffer then grows until it is full, and from then on cl_ready throttles the
 source, so arrival is no longer sustained.
 
-The rate was found by bisection with the bench run full_load on the RTL, which
-is the workload at one round per 64 cycles with the error rate given by
-+error_ppm. Each run draws a 320-round stream from the same seed and measures
-the mean over rounds 40 to 315:
+The full_load run takes its figure (FIGURE full_load_round_cycles) as the
+workload run does, over a 500-round stream at 3.6875% that follows the paced
+part. Sustained rates measured with the bench on the RTL:
 
 .. list-table::
    :header-rows: 1
    :widths: 30 35 35
 
    * - Errors per edge
-     - Cycles a round
-     - Stall cycles
+     - Stream offered
+     - Cycles a round sustained
    * - 1% (rated workload)
-     - 64.02
-     - 0
-   * - 3%
-     - 63.98
-     - 0
-   * - 3.5%
-     - 64.22
-     - 10
-   * - 3.625%
-     - 64.05
-     - 6
+     - 300 rounds
+     - 32.66
+   * - 1%
+     - 2,400 rounds
+     - 33.11
+   * - 3.6875% (full load)
+     - 500 rounds
+     - 60.46
    * - 3.6875%
-     - 63.77
-     - 12
-   * - 3.75%
-     - 64.80
-     - 10
-   * - 3.875%
-     - 65.33
-     - 11
+     - 800 rounds
+     - 61.81
+   * - 3.6875%
+     - 2,400 rounds
+     - 62.08
    * - 4%
-     - 69.22
-     - 12
+     - 500 rounds
+     - 66.80
+   * - 4.5%
+     - 500 rounds
+     - 72.50
 
-Up to 3.69% the mean stays within a quarter of a cycle of 64, which is the
-spread that one stream gives at the ends of the measured span. From 3.75% it
-rises with the error rate. At 4% the backlog grows by about one round in
-twelve and reaches about 22 rounds by the end of the run, so a longer run would
-fill the buffer. The stall cycles are cycles in which a beat meets the
-one-cycle buffer read of a prefetch, which can only happen while the buffer
-holds a backlog. One stream of 320 rounds places the limit between 3.69% and
-3.75% only, and a longer run would place it more closely.
+Slow steps come in runs, so short streams read lower than long ones, and
+100-round windows at full load range from 58.5 to 66.3 cycles. The margin at
+full load is therefore about 2 cycles, not the 3.5 that the 500-round figure
+shows. At 4% the unit falls behind, and the run fails its limit of 64. The
+limit lies between 3.69% and 4%.
 
 The threshold of the surface code under phenomenological noise is about 3% per
 edge. Above it, a larger code makes logical errors more likely rather than
@@ -533,8 +531,8 @@ Other loads
 The rated workload is the 1% workload above at one round per 64 cycles. Quarter
 load is one round per 256 cycles at the full-load error rate, so that its ratio
 to full load compares the same rounds. Idle is no arrivals with the window
-settled. The workload and full_load runs measure 64 cycles a round, which is
-the arrival rate, so the window keeps up. The quarter-load run measures 256.
+settled. In their paced parts the workload and full_load runs retire one
+round per 64 cycles, the arrival rate, and the quarter-load run one per 256.
 
 Units
 =====
