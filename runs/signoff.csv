@@ -37,10 +37,10 @@ swd_tile_1000,setup_slack_ns,0.04187
 swd_tile_1000,synth_cells,32706
 swd_tile_1000,timed_endpoints,16004
 swd_tile_1000,wire_length_um,227896
-swd_tile_compact,bench_full_load_round_cycles,64
+swd_tile_compact,bench_full_load_round_cycles,60.46
 swd_tile_compact,bench_idle_from_ns,5000
 swd_tile_compact,bench_idle_to_ns,15000
-swd_tile_compact,bench_round_cycles,64
+swd_tile_compact,bench_round_cycles,32.66
 swd_tile_compact,bench_sram_accesses_per_kcycle,31
 swd_tile_compact,bench_steady_from_ns,3549
 swd_tile_compact,bench_steady_to_ns,24173
@@ -96,26 +96,26 @@ swd_top_1000,setup_slack_ns,0.083043
 swd_top_1000,synth_cells,6503
 swd_top_1000,timed_endpoints,30736
 swd_top_1000,wire_length_um,526598
-swd_top_compact,bench_full_load_round_cycles,64
+swd_top_compact,bench_full_load_round_cycles,60.46
 swd_top_compact,bench_idle_from_ns,5000
 swd_top_compact,bench_idle_to_ns,15000
-swd_top_compact,bench_round_cycles,64
+swd_top_compact,bench_round_cycles,32.66
 swd_top_compact,bench_sram_accesses_per_kcycle,31
 swd_top_compact,bench_steady_from_ns,3549
 swd_top_compact,bench_steady_to_ns,24173
-swd_top_compact,cell_area_um2,2297.76
+swd_top_compact,cell_area_um2,2170.8
 swd_top_compact,core_area_um2,62344.1
 swd_top_compact,die_area_um2,133292
 swd_top_compact,excepted_endpoints,336
 swd_top_compact,exceptions,46
-swd_top_compact,hold_slack_ns,0.008319
+swd_top_compact,hold_slack_ns,0.009551
 swd_top_compact,max_delays_ns,6.176
 swd_top_compact,period_ns,1.176
-swd_top_compact,power_mw,63.8628
-swd_top_compact,setup_slack_ns,0.185503
-swd_top_compact,synth_cells,6512
-swd_top_compact,timed_endpoints,30736
-swd_top_compact,wire_length_um,506385
+swd_top_compact,power_mw,63.7524
+swd_top_compact,setup_slack_ns,0.150864
+swd_top_compact,synth_cells,6514
+swd_top_compact,timed_endpoints,30740
+swd_top_compact,wire_length_um,505042
 swd_top_eco,bench_full_load_round_cycles,64
 swd_top_eco,bench_idle_from_ns,5000
 swd_top_eco,bench_idle_to_ns,15000
