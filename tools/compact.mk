@@ -125,15 +125,20 @@ metrics-compact:
 	$(MAKE) --no-print-directory metrics $(COMPACT_CHECK_VARS) METRICS_DIR=$(COMPACT_CHECKS_DIR)/metrics \
 		METRICS_TILE_SDC=constraints/swd_tile_compact/func.sdc METRICS_TOP_SDC=constraints/swd_top_eco/func.sdc
 
-power-ratios-compact: eco-sources
-	$(MAKE) --no-print-directory power-ratios $(COMPACT_CHECK_VARS) POWER_DIR=$(COMPACT_CHECKS_DIR)/power \
-		POWER_SDC=constraints/swd_top_eco/func.sdc POWER_DESIGN=eco/design.json \
-		POWER_SIM_SOURCES="$(ECO_SRC)/rtl/swd_pkg.sv $(ECO_SRC)/rtl/swd_tile_pkg.sv $(ECO_SRC)/tb/swd_ref_pkg.sv \
-		$(COMPACT_CHECKS_DIR)/power/cells.v $(ECO_SRC)/tb/fakeram_256x128.sv tests/power/sram_count.sv \
-		$(TILE_COMPACT_BUILD)/final.v $(TOP_COMPACT_BUILD)/final.v $(ECO_SRC)/tb/swd_tb.sv"
+# The IR margin reads the power check's full-load result, so both pass the
+# same power settings; otherwise the margin's rule would redo the bench runs
+# with release 1.0's bench and design file.
+COMPACT_POWER_VARS = POWER_DIR=$(COMPACT_CHECKS_DIR)/power \
+	POWER_SDC=constraints/swd_top_eco/func.sdc POWER_DESIGN=eco/design.json \
+	POWER_SIM_SOURCES="$(ECO_SRC)/rtl/swd_pkg.sv $(ECO_SRC)/rtl/swd_tile_pkg.sv $(ECO_SRC)/tb/swd_ref_pkg.sv \
+	$(COMPACT_CHECKS_DIR)/power/cells.v $(ECO_SRC)/tb/fakeram_256x128.sv tests/power/sram_count.sv \
+	$(TILE_COMPACT_BUILD)/final.v $(TOP_COMPACT_BUILD)/final.v $(ECO_SRC)/tb/swd_tb.sv"
 
-ir-margin-compact:
-	$(MAKE) --no-print-directory ir-margin $(COMPACT_CHECK_VARS) POWER_DIR=$(COMPACT_CHECKS_DIR)/power \
+power-ratios-compact: eco-sources
+	$(MAKE) --no-print-directory power-ratios $(COMPACT_CHECK_VARS) $(COMPACT_POWER_VARS)
+
+ir-margin-compact: eco-sources
+	$(MAKE) --no-print-directory ir-margin $(COMPACT_CHECK_VARS) $(COMPACT_POWER_VARS) \
 		IR_DIR=$(COMPACT_CHECKS_DIR)/ir IR_CONFIG=signoff/swd_top_compact.layout.toml \
 		IR_FLOORPLAN_SOURCES=$(TOP_COMPACT_BUILD)/power_sources.toml IR_IMAGES=$(COMPACT_CHECKS_DIR)/images
 
