@@ -468,7 +468,8 @@ legality for scan, equivalence, four-state simulation and LVS.
 
 Every run named in the last column passed on the layouts of run record
 "Compact layout 1", in the workspace and in the clean-checkout run of run
-record "Release 1.3 sign-off". The lane band check (C5) and the floorplan
+record "Release 1.3 sign-off", and again on the unit of run record "Compact
+layout 2". The lane band check (C5) and the floorplan
 report (C10) ran only as part of the layout, with no depth-4 or failing case.
 
 Fabric reset mends
@@ -563,3 +564,7 @@ around the reset and power-up, and found them sound.
      - minor
      - It runs on, and that read has up to 12 wait states.
      - interface, Resets
+
+Rows F1 and F2 are covered by the runs named, which passed in the sign-off
+runs of the compact levels in run record "Compact layout 2", and fail on the
+register block before the mends.

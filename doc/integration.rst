@@ -127,9 +127,21 @@ Release 1.3, the compact derivative
 
 Release 1.3 is release 1.1's function at 850 MHz in a smaller block, 461.808
 x 288.630 um (133,291 um2) instead of 509.112 x 318.060 um, which saves about
-0.46 mm2 over 16 units. The function, the register map, every port and the
-clocks are release 1.1's. Figures below come from run records "Compact
-layout 1" and "Release 1.3 sign-off". For the chip's top level:
+0.46 mm2 over 16 units. The register map, every port and the clocks are
+release 1.1's, and so is the function but for a reset of the fabric side
+alone, which release 1.3 mends. Figures below come from run records "Compact
+layout 1", "Compact layout 2" and "Release 1.3 sign-off". For the chip's top
+level:
+
+* Fabric reset. ahb_hreadyout is now 1 during a fabric reset, the usual
+  AHB-Lite value, and a transfer taken while the unit's fabric side is in
+  reset ends with ERROR and has no effect, so a bus master that leaves reset
+  first reads ID until it gets OKAY. A flush, clear or configuration transfer
+  already passed to the core finishes through the reset, and STATUS[1] and
+  STATUS[5] stay set until its handshake has finished. At power-up hold
+  core_rst_n and fabric_rst_n low together for at least 4 fabric_clk cycles
+  (interface document, Resets). The tile and the pins are unchanged, and the
+  unit was laid out again (run record "Compact layout 2").
 
 * Outline. The unit is still 1.6 : 1 with its long edge south, and the tiles
   are 45.900 x 141.480 um at a 56.448 um pitch from x = 10.368 um, at
@@ -151,14 +163,14 @@ layout 1" and "Release 1.3 sign-off". For the chip's top level:
   x = 1.979 + 12.5 k um, 37 of each, over the full height. The drop was
   analysed for exactly these sites. Units spaced by an even number of bump
   pitches in both directions see the same pattern.
-* Power. By the power check at TT (run record "Compact layout 1"), full load
-  is 46.10 mW (45.72 mW of standard cells and 0.38 mW of SRAM at 1.5 mW an
-  access), quarter load 13.08 mW (28.4% of full) and idle 1.12 mW of
-  standard cells (2.45% of full), no SRAM enabled in idle. The SRAM figures
+* Power. By the power check at TT (run record "Compact layout 2"), full load
+  is 45.99 mW (45.62 mW of standard cells and 0.38 mW of SRAM at 1.5 mW an
+  access), quarter load 12.98 mW (28.2% of full) and idle 1.03 mW of
+  standard cells (2.25% of full), no SRAM enabled in idle. The SRAM figures
   rest on the typical-only model, so these are estimates.
-* IR drop. At 1.25 x full load the unit's own drop is 9.98 mV on VDD and
-  8.27 mV on VSS, and the worst tile's 2.33 and 2.31 mV, so 12.31 and
-  10.58 mV added, against 21.0 mV (release 1.1: 13.62 and 13.32 mV). The
+* IR drop. At 1.25 x full load the unit's own drop is 9.95 mV on VDD and
+  9.27 mV on VSS, and the worst tile's 2.33 and 2.31 mV, so 12.28 and
+  11.58 mV added, against 21.0 mV (release 1.1: 13.62 and 13.32 mV). The
   chip's bumps, package and grid come on top.
 * Spare cells. 52 groups in each tile and 24 in the top, each a NAND2x1,
   NOR2x1, AOI22x1, INVx2, BUFx2 and SDFHx1 beside a TIELOx1 that ties all
