@@ -368,3 +368,43 @@ tree. Commits are those of the RTL and scripts that the run used.
      - 0
      - as the clean checkout
      - 4c1bf87
+   * - Compact layout 2 (release 1.3, fabric reset mends)
+     - unit
+     - routed; whole sign-off run SIGNOFF PASS, 31 passed (recorded)
+     - +150.9 (sign-off), +54.6 (flat)
+     - 0
+     - +9.6 (sign-off), +9.7 (flat, FF)
+     - 0 after the global route
+     - 0
+     - 2,170.8 (top own cells)
+     - aafe084
+   * - Compact layout 2, tile
+     - tile
+     - layout of Compact layout 1; whole sign-off run with the new bench SIGNOFF PASS, 29 passed (recorded)
+     - +54.7
+     - 0
+     - +11.1
+     - layout of Compact layout 1
+     - 0
+     - 4,574.7
+     - aafe084
+   * - Compact layout 2, clean checkout
+     - unit
+     - make signoff: 11 of 11 steps; both compact levels SIGNOFF PASS; all own checks pass
+     - +54.7 (tile), +150.9 (top), +54.6 (flat)
+     - 0
+     - +11.1 (tile), +9.6 (top), +9.7 (flat, FF)
+     - layouts of Compact layout 2
+     - 0
+     - 4,574.7 (tile), 2,170.8 (top own cells)
+     - aafe084
+   * - Compact layout 2, release runs
+     - unit
+     - workspace release bars: swd_top_compact SIGNOFF PASS 32 and swd_tile_compact SIGNOFF PASS 30, lock and record compared
+     - as the recorded runs
+     - 0
+     - as the recorded runs
+     - layouts of Compact layout 2
+     - 0
+     - as the recorded runs
+     - aafe084
