@@ -135,8 +135,8 @@ CI
 ``bash .ci/run`` on a fresh clone of c5b2711 with an empty HOME passed 13 of
 13 steps in 31.6 minutes, beside the release run of the compact top on 8
 cores. The earlier CI run of 2a8ef4a passed 13 of 13 in 30.5 minutes beside
-a top sign-off and a clean-checkout run. Neither ran on an idle machine, so
-the aim of about 25 minutes is not shown met. A first try on c5b2711 started
+a top sign-off and a clean-checkout run. Both are over CI's aim of 20
+minutes, a miss, and neither ran on an idle machine. A first try on c5b2711 started
 with an emptied environment, which has no FLOW_HOME, so every synthesis step
 stopped on a missing library; its bench, mutant and coverage steps took 25
 minutes beside the same release run.
