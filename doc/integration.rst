@@ -704,9 +704,10 @@ reset.
 
 1. Shift 1 into MBIST_CTRL. At the third core_clk edge after run rises, MBIST
    becomes active, and cl_ready falls at the next edge. STATUS bit 4 is set.
-2. MBIST waits until no step, prefetch or beat write is in progress (a LOAD
-   may run beside the grant), then takes the SRAMs. The packer keeps
-   sending.
+2. MBIST is granted the SRAMs in the cycle after one in which it is active,
+   cl_ready is 0 and no step, prefetch or beat write is in progress (a LOAD
+   may run beside the grant). With the unit idle, this is the third cycle in
+   which MBIST is active. The packer keeps sending.
 3. After both passes the buffer is emptied. Rounds waiting in it, and a partial
    round, are dropped without being counted. The rounds in the window and a
    staged round are kept.
@@ -714,10 +715,10 @@ reset.
 5. Shift 0 into MBIST_CTRL. done and fail clear, and cl_ready can be 1 again
    from the third core_clk cycle after the edge at which MBIST sees run fall.
 
-The test is therefore for a stopped stream. If run falls before done, the
-test is aborted and the buffer is still emptied. If MBIST sees run fall no
-later than the first cycle of the grant, nothing has touched the SRAMs and
-the buffer is kept.
+The test is therefore for a stopped stream. If MBIST sees run fall after the
+first cycle of the grant, the test is aborted and the buffer is still emptied;
+if it sees run fall no later than that cycle, the buffer is kept. The
+interface document (MBIST) gives the edges of both cases.
 
 The 16 units can run their tests together, but note the power. MBIST accesses
 every SRAM in every cycle, which at the specification's 1.5 mW per access a

@@ -616,10 +616,11 @@ A test is run through the test access port as follows.
    cl_ready falls at the next edge. STATUS[4] is set. The arrival takes no more beats, and the
    sequencer finishes its current step and starts no new step or prefetch.
    The packer keeps sending.
-3. When no step, prefetch or beat write is in progress (a LOAD may run beside
-   the grant), MBIST is granted the SRAMs,
-   issues its first operation one cycle later and runs both passes. fail[j] is
-   set by any mismatch in macro j.
+3. MBIST is granted the SRAMs in the cycle after one in which it is active,
+   cl_ready is 0 and no step, prefetch or beat write is in progress (a LOAD
+   may run beside the grant). With the unit idle, this is the third cycle in
+   which MBIST is active. MBIST issues its first operation one cycle after the
+   grant and runs both passes. fail[j] is set by any mismatch in macro j.
 4. The buffer is emptied (the pending rounds and a partial round are
    dropped). The rounds in the window and a staged round are kept, and the
    arrival waits for a new cl_first.
@@ -630,12 +631,13 @@ A test is run through the test access port as follows.
    done and fail clear and MBIST stops being active. cl_ready can be 1 again
    from the third cycle after that edge. A new test needs run to rise again.
 
-If run falls before done, the test is aborted, the buffer is emptied too, and
-done and fail clear. MBIST then stops being active at the ninth core_clk edge
-after run falls, six edges later than after a finished test. If MBIST sees run
-fall no later than the first cycle of the grant, nothing has touched the SRAMs
-and the buffer is kept: the arrival goes on as before, with a partial round
-kept and no new cl_first needed.
+If MBIST sees run fall after the first cycle of the grant, the test is
+aborted, the buffer is emptied too, done and fail clear, and MBIST stops being
+active at the ninth core_clk edge after run falls, six edges later than after a
+finished test. If it sees run fall no later than the first cycle of the grant,
+nothing has touched the SRAMs, the buffer is kept and MBIST stops being active
+at the third edge, as after a finished test: the arrival goes on as before,
+with a partial round kept and no new cl_first needed.
 
 Tile ports
 ==========
@@ -851,9 +853,10 @@ other two running.
    * - test
      - test access port (Test-Logic-Reset, IDCODE) and the MBIST run bit, at
        once and with no test_clk
-     - MBIST sees run fall at the third core_clk edge. A running test is
-       aborted and the buffer is emptied, with the window kept, and done and
-       fail clear. Otherwise traffic is not affected.
+     - MBIST sees run fall at the third core_clk edge and ends as given in
+       MBIST, above: done and fail clear, a test past the first cycle of its
+       grant is aborted and empties the buffer, with the window kept, and one
+       not yet past it keeps the buffer. Otherwise traffic is not affected.
      - The first test_clk rising edge is taken by the test access port
        normally, provided test_rst_n rose at least a recovery time before it.
 

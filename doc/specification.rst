@@ -440,9 +440,10 @@ first GROW comes two cycles after it. The acknowledge rises as soon as count is
 rises in K + 2 and the prefetch can read again from K + 3. It does not wait
 for the packer, which may still hold the last two rounds.
 
-When an MBIST run ends, the read pointer moves up to the write pointer, which
-drops the pending rounds and a partial round, and a recorded flush target
-moves with it.
+When an MBIST run that went past the first cycle of its grant ends, the read
+pointer moves up to the write pointer, which drops the pending rounds and a
+partial round, and a recorded flush target moves with it. A run that MBIST
+sees end no later than that cycle leaves the buffer as it is.
 
 Rated workload
 ==============
